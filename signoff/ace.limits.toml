@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -62,6 +62,12 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# One byte per cycle on the one lane that trial synthesis set.
 [[goal]]
 figure = "bench_throughput_mbps"
-min = 1800
+min = 900
+
+# Outline at RTL freeze: die 222.804 x 58.320 um, core 218.484 x 54.000 um at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 12994

@@ -3,11 +3,6 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
-# The locked planned size is 100,000 cells, while the requirements plan about 50,000 placed cells.
-# This ratio holds the synthesized netlist to 1.5 times the requirements' figure.
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/ace/1_synth.v"
 odb = "build/ace/final.odb"

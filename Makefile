@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
+CPUS ?= 0-7
 BUILD := build/ace
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -15,7 +16,7 @@ PICTURE ?= $(BUILD)/place.png
 # Flops map to DFFHQN, whose scan twin SDFH is swapped in at the floorplan.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD := taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(CURDIR)/$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -38,7 +39,7 @@ all: place
 
 # SYNTHESIS
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk $(FLOW_SDC),$(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl $(FLOW_SDC),$(DONT_USE_CELLS))
 
 # ORFS judges staleness by dates, so its folder starts empty whenever the stamp changes.
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -143,9 +144,9 @@ lanes:
 	tests/lanes2/run.sh
 
 # CI
-# The sign-off bench with mutants, the model test, the flow through global placement and the placed checks.
+# The sign-off bench with mutants and coverage, the model test, the flow through global placement and the placed checks.
 ci:
-	signoff run signoff/ace.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/ace.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 	$(MAKE) -C model test
 	$(MAKE) ci-flow
 	signoff run signoff/ace.toml --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early

@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # LIBRARIES

@@ -6,9 +6,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CORE SIZE
-# Flops are sized as their scan twins and the macros by their LEF outlines, at 53% utilization and 4:1.
+# The outline was fixed at RTL freeze from the first netlist at 53% utilization and 4:1, and stays as it was
+# when later synthesis settings move the cell area. Flops count as their scan twins, macros by their outlines.
 set utilization 0.53
 set aspect 4.0
+set core_width 218.484
+set core_height 54.000
+set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,15 +27,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Heights step by 2.16 um (eight rows), which keeps the core top on the M4 track grid of the macro pins.
-set row_step 2.16
-set site_step 0.054
-set margin 2.16
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_step) * $row_step}]
-set core_width [expr {round($core_area / $core_height / $site_step) * $site_step}]
 puts [format "FLOORPLAN cells %.1f um2 macros %.1f um2 core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN utilization %.2f%% (%.0f%% at freeze) aspect %.3f (%.1f at freeze)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}] \
+  [expr {$core_width / $core_height}] $aspect]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

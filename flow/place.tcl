@@ -15,8 +15,10 @@ adopt_buffers
 detailed_placement
 
 # TIMING REPAIR
+# The margin covers most of the gap between the placement estimate and the extracted layout on the decision
+# loops of run r3, so that the later stages start from paths that hold once routed.
 estimate_parasitics -placement
-repair_timing -setup -max_passes 10
+repair_timing -setup -setup_margin 30 -max_passes 10
 adopt_buffers
 detailed_placement
 optimize_mirroring

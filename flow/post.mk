@@ -1,7 +1,5 @@
 # Stages after placement. The Makefile includes this file and provides BUILD, STAMPS, LOGS, OPENROAD and stamp.
 
-CPUS ?= 0-7
-PINNED := taskset -c $(CPUS)
 ECO ?= 0
 ROUTED := $(if $(filter 1,$(ECO)),$(BUILD)/9_eco.odb,$(BUILD)/9_route.odb)
 VIEW_CORNERS := slow typical fast
@@ -25,7 +23,7 @@ $(STAMPS)/scan.sha: $(BUILD)/5_place.odb $(BUILD)/flow.sdc FORCE
 $(BUILD)/6_scan.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/scan.sha
 	@mkdir -p $(LOGS)
 	cp $(BUILD)/5_place.odb $(BUILD)/5_place_in.odb
-	$(PINNED) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/6_scan.log
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/6_scan.log
 	@test -f $(BUILD)/6_scan.odb
 
 scan: $(BUILD)/6_scan.odb
@@ -35,20 +33,20 @@ $(STAMPS)/cts.sha: $(BUILD)/6_scan.odb FORCE
 	$(call stamp,$< $(BUILD)/flow.sdc flow/cts.tcl $(COMMON_TCL))
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
-	$(PINNED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
 	@test -f $@
 
 cts: $(BUILD)/7_cts.odb
 
 clock-report: $(BUILD)/7_cts.odb
-	CLOCK_DB=$< CLOCK_SDC=$(FLOW_SDC) $(PINNED) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+	CLOCK_DB=$< CLOCK_SDC=$(FLOW_SDC) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 # GLOBAL ROUTE
 $(STAMPS)/grt.sha: $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$< $(BUILD)/flow.sdc flow/route.tcl $(COMMON_TCL))
 
 $(BUILD)/8_grt.odb: $(STAMPS)/grt.sha
-	ROUTE_STEP=global $(PINNED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_grt.log
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_grt.log
 	@test -f $@
 
 grt: $(BUILD)/8_grt.odb
@@ -58,7 +56,7 @@ $(STAMPS)/route.sha: $(BUILD)/8_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(COMMON_TCL))
 
 $(BUILD)/9_route.odb: $(STAMPS)/route.sha
-	ROUTE_STEP=detailed $(PINNED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/9_route.log
+	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/9_route.log
 	@test -f $@
 
 route: $(BUILD)/9_route.odb
@@ -69,7 +67,7 @@ $(STAMPS)/eco.sha: $(BUILD)/9_route.odb FORCE
 	$(call stamp,$< $(VIEWS)/ace_slow.spef $(VIEWS)/ace_fast.spef $(BUILD)/flow.sdc flow/eco.tcl $(COMMON_TCL))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
-	$(PINNED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	@test -f $@
 
 eco: $(BUILD)/9_eco.odb
@@ -79,7 +77,7 @@ $(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call stamp,$< flow/fill.tcl $(COMMON_TCL))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
-	ROUTED_DB=$(ROUTED) $(PINNED) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/10_final.log
+	ROUTED_DB=$(ROUTED) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/10_final.log
 	@test -f $(BUILD)/final.odb
 
 final: $(BUILD)/final.odb
@@ -89,7 +87,7 @@ $(STAMPS)/gds.sha: $(BUILD)/final.def FORCE
 	$(call stamp,$< flow/gds.py)
 
 $(BUILD)/final.gds: $(STAMPS)/gds.sha
-	$(PINNED) klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
 	@grep -q "^GDS written" $(LOGS)/11_gds.log
 
 gds: $(BUILD)/final.gds
@@ -105,7 +103,7 @@ $(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/views.sdc FORCE
 
 $(VIEWS)/ace.lef: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(PINNED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
 	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib
 
 views: $(VIEWS)/ace.lef
@@ -120,7 +118,7 @@ $(BUILD)/loop_report_routed.tcl: scripts/loop_report.tcl
 
 loops-routed: $(BUILD)/final.odb $(VIEWS)/ace.lef $(BUILD)/loop_report_routed.tcl
 	LOOP_DB=$< LOOP_SDC=$(FLOW_SDC) LOOP_SPEF=$(VIEWS)/ace_slow.spef \
-	  $(PINNED) $(OPENROAD) $(BUILD)/loop_report_routed.tcl 2>&1 | tee $(LOGS)/loops_routed.log
+	  $(OPENROAD) $(BUILD)/loop_report_routed.tcl 2>&1 | tee $(LOGS)/loops_routed.log
 	@grep -q "^LOOP lanes" $(LOGS)/loops_routed.log
 
 final-picture: $(BUILD)/final.def

@@ -226,7 +226,7 @@ A beat carries up to eight bytes of one substream.
    * - Field
      - Content
    * - ``tdata``
-     - substream bytes, the first in ``tdata[7:0]``
+     - substream bytes, the first in ``tdata[7:0]``, and 0 in every byte whose ``tkeep`` bit is clear
    * - ``tkeep``
      - the first n bytes (``(1 << n) - 1``, n = 1 to 8), 0xFF on every beat but the last of a substream
    * - ``tid``
@@ -244,7 +244,10 @@ with ``tuser[3]`` = 1. A substream holds 2 to 40,962 bytes, so a last beat is ne
 
 - Beats of one substream leave in order.
 - For each lane and level, every beat of block k leaves before any beat of block k+1.
-- The order between substreams (different levels or lanes) is free.
+- Each lane serves its waiting substreams round robin in level order, starting after the level it sent last. After
+  a core reset it starts at level 0, so if the first block a lane takes after a core reset is empty, its eight beats
+  leave in level order 0 to 7.
+- Beyond that, the order between substreams (different levels or lanes) is free.
 - ``m_axis_tvalid`` and the data stay stable until ``m_axis_tready`` takes the beat. ``m_axis_tready`` only enables
   the output skid buffer, so the outputs do not depend on it combinationally. Backpressure stalls the lanes and then
   the input, and no data is lost.

@@ -198,6 +198,9 @@ module ace_tb;
   longint output_beats;
   longint last_progress;
 
+  bit order_watch;
+  int order_levels [$];
+
   longint core_reset_cycle;
   longint config_reset_cycle;
   bit prev_stalled;
@@ -811,6 +814,12 @@ module ace_tb;
       fail($sformatf("lane %0d level %0d: tkeep %h is not a run of first bytes", lane, level, m_axis_tkeep));
     if (m_axis_tkeep != 8'hFF && !m_axis_tuser[3])
       fail($sformatf("lane %0d level %0d: partial tkeep %h on a beat that is not last", lane, level, m_axis_tkeep));
+    for (int position = 0; position < 8; position++)
+      if (!m_axis_tkeep[position] && m_axis_tdata[8*position+:8] !== 8'h00)
+        fail($sformatf("lane %0d level %0d: byte %0d is %h with its tkeep bit clear (beat %h keep %h)", lane, level,
+                       position, m_axis_tdata[8*position+:8], m_axis_tdata, m_axis_tkeep));
+    if (order_watch && lane == 0)
+      order_levels.push_back(level);
     if (expect_queue[lane][level].size() == 0)
       fail($sformatf("lane %0d level %0d: unexpected beat data %h keep %h last %b", lane, level, m_axis_tdata,
                      m_axis_tkeep, m_axis_tuser[3]));
@@ -829,6 +838,7 @@ module ace_tb;
   initial begin
     output_beats = 0;
     last_progress = 0;
+    order_watch = 0;
     core_reset_cycle = 0;
     config_reset_cycle = 0;
     prev_stalled = 0;
@@ -1548,6 +1558,7 @@ module ace_tb;
     wait_idle(50000, "short blocks after the resets");
     final_checks();
     reset_sweep();
+    reset_merge_order();
   endtask
 
   // Core resets swept over the end of block A: its last beats in the input stage, its last bytes and flush in the
@@ -1621,6 +1632,66 @@ module ace_tb;
     axil_read(ADDR_STATUS, data, 0);
     if ((data & 32'h0000_0133) != 0)
       fail($sformatf("STATUS reads %h right after the core reset with no input", data));
+  endtask
+
+  // Block A fills level 7 staging behind the held output before the first reset cuts it. C is cut once levels 0
+  // to 2 have moved on, so the merge has served level 2 last when the second reset comes.
+  task automatic reset_merge_order();
+    longint quiet;
+    note("core resets with beats held in the lane, then empty blocks");
+    policy = POLICY_INTERLEAVE;
+    load_case("reset_order");
+    set_ready(0, 0, 1, 1);
+    lane_limit = '{1, 0};
+    ready_hold = 1;
+    feed_on = 1;
+    quiet = cycle;
+    while (cycle - quiet < 300) begin
+      @(posedge clk);
+      if (s_axis_tvalid && s_axis_tready)
+        quiet = cycle;
+      last_progress = cycle;
+    end
+    if (m_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b0 || lane_block[0] != 0)
+      fail("block A did not stop the lane behind the held output");
+    core_reset(5);
+    ready_hold = 0;
+    empty_after_reset(1, "empty block B after a core reset that cut block A");
+
+    ready_hold = 1;
+    lane_limit[0] = 3;
+    quiet = cycle;
+    while (lane_block[0] < 3) begin
+      @(posedge clk);
+      last_progress = cycle;
+      if (cycle - quiet > 2000)
+        fail("empty block C not taken");
+    end
+    wait_cycles(40);
+    core_reset(5);
+    ready_hold = 0;
+    empty_after_reset(3, "empty block D after a core reset that cut empty block C");
+
+    release_all_blocks();
+    wait_idle(20000, "short block after the resets");
+    final_checks();
+  endtask
+
+  task automatic empty_after_reset(input int block, input string what);
+    while (core_in_reset || !core_was_reset)
+      @(posedge clk);
+    order_levels.delete();
+    order_watch = 1;
+    lane_limit[0] = block + 1;
+    wait_idle(5000, what);
+    order_watch = 0;
+    if (order_levels.size() != 8)
+      fail($sformatf("%s: %0d beats on lane 0, expected 8", what, order_levels.size()));
+    foreach (order_levels[index])
+      if (order_levels[index] != index)
+        fail($sformatf("%s: beat %0d is from level %0d, expected level %0d (levels %p)", what, index,
+                       order_levels[index], index, order_levels));
+    note($sformatf("%s: levels %p", what, order_levels));
   endtask
 
   // The input is idle, so s_axis takes a beat at each of the three edges before the reset takes effect. Those
@@ -1760,6 +1831,7 @@ module ace_tb;
     expected_overrun = '{0, 0};
     final_checks();
     byteless_ends();
+    empty_burst();
   endtask
 
   // Skewed blocks closed by a TKEEP = 0 TLAST beat: back to back, then with gaps, then short blocks right
@@ -1781,6 +1853,22 @@ module ace_tb;
     set_ready(8, 60, 1, 3);
     release_all_blocks();
     wait_idle(100000, "byteless ends, lane held by the output");
+    set_ready(0, 0, 1, 1);
+    final_checks();
+  endtask
+
+  // Empty blocks arrive one per cycle and leave eight beats each, so the lane stalls with end tokens in every
+  // stage. The blocks between the runs end in 0xFF, which the end tokens carry as their byte.
+  task automatic empty_burst();
+    note("runs of empty blocks that stall the lane");
+    policy = POLICY_INTERLEAVE;
+    load_case("empty_burst");
+    set_ready(0, 0, 1, 1);
+    lane_limit = '{24, 24};
+    wait_idle(20000, "empty runs, output free");
+    set_ready(20, 120, 1, 4);
+    release_all_blocks();
+    wait_idle(50000, "empty runs, output stalls");
     set_ready(0, 0, 1, 1);
     final_checks();
   endtask

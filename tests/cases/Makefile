@@ -4,7 +4,7 @@ CFLAGS = -std=c99 -O2 -Wall -Wextra
 MODEL = ../../model
 
 CASES = workload random1 random2 rates_serial rates_short rates_blocks idle_tail stall_words block_change pending_stall \
-	counters overrun resets empty_long ctrl_order byteless reset_sweep
+	counters overrun resets empty_long ctrl_order byteless reset_sweep reset_order empty_burst
 HEX = $(addsuffix .hex,$(CASES))
 
 .PHONY: all clean

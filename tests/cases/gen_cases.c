@@ -1005,6 +1005,53 @@ static void case_reset_sweep(void)
     case_close();
 }
 
+/* Bytes that differ only in bit 0 leave levels 0 to 6 nearly silent, so level 7 alone fills its staging and holds
+   the lane while the output is held. Empty blocks and a short block follow. */
+static void case_reset_order(void)
+{
+    size_t index;
+
+    case_open("reset_order");
+    rng_seed(131);
+    for (index = 0; index < 800; index++)
+        scratch[index] = (uint8_t)(0x60 | (rng() & 1));
+    add_block(0, 0, scratch, 800, KEEP_FULL, 0, 0);
+    add_empty(0, 0);
+    add_empty(0, 1);
+    add_empty(0, 0);
+    fill_random(scratch, 12);
+    add_block(0, 1, scratch, 12, KEEP_FULL, 0, 0);
+    case_close();
+}
+
+/* Runs of empty blocks after blocks that end in 0xFF. An end token that coded a decision would code that byte,
+   which changes every level's flush. */
+static void case_empty_burst(void)
+{
+    int block_index;
+
+    case_open("empty_burst");
+    rng_seed(141);
+    for (block_index = 0; block_index < 48; block_index++) {
+        int lane;
+
+        for (lane = 0; lane < 2; lane++) {
+            int order = (block_index / 3 + lane) & 1;
+            size_t count;
+
+            if (block_index % 8 != 0) {
+                add_empty(lane, order);
+                continue;
+            }
+            count = rng_between(1, 6);
+            fill_random(scratch, count);
+            scratch[count - 1] = 0xFF;
+            add_block(lane, order, scratch, count, KEEP_FULL, 0, block_index % 16 == 8);
+        }
+    }
+    case_close();
+}
+
 int main(void)
 {
     case_workload();
@@ -1023,5 +1070,7 @@ int main(void)
     case_ctrl_order();
     case_byteless();
     case_reset_sweep();
+    case_reset_order();
+    case_empty_burst();
     return 0;
 }

@@ -101,11 +101,15 @@ place: $(BUILD)/5_place.odb
 loops: $(BUILD)/5_place.odb
 	LOOP_DB=$< LOOP_SDC=$(FLOW_SDC) $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee $(LOGS)/loops.log
 
-# The loop report must fail on a copy whose level 6 loop registers were renamed
+# The loop report must fail on a copy whose level 6 loop registers were renamed, and on a multicycle level 3 loop
 loops-selftest: $(BUILD)/5_place.odb
 	LOOP_DB=$< SELFTEST_DIR=$(BUILD)/selftest $(OPENROAD) scripts/loop_report_selftest.tcl 2>&1 | tee $(LOGS)/loops_selftest.log
 	! LOOP_DB=$(BUILD)/selftest/loops_broken.odb LOOP_SDC=$(FLOW_SDC) $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee -a $(LOGS)/loops_selftest.log
 	grep -q "^LOOP lane 0 level 6 slack_ns none" $(LOGS)/loops_selftest.log
+	{ cat $(FLOW_SDC); echo 'set_multicycle_path 2 -setup -to [get_cells -hierarchical {u_lane0/u_level3/range_q* u_lane0/u_level3/low_q* u_lane0/u_level3/node_q*}]'; } \
+	  > $(BUILD)/selftest/loops_multicycle.sdc
+	! LOOP_DB=$< LOOP_SDC=$(BUILD)/selftest/loops_multicycle.sdc $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee -a $(LOGS)/loops_selftest.log
+	grep -q "^LOOP lane 0 level 3 is timed over" $(LOGS)/loops_selftest.log
 
 picture: $(BUILD)/5_place.odb
 	klayout -zz -rd layout_file=$(BUILD)/5_place.def -rd image=$(PICTURE) -r flow/picture.py

@@ -47,12 +47,21 @@ foreach lane $lanes {
       incr missing
       continue
     }
-    set slack [expr {[[lindex $paths 0] slack] * 1e9}]
+    set path [lindex $paths 0]
+    set slack [expr {[$path slack] * 1e9}]
     puts [format "LOOP lane %d level %d slack_ns %.3f" $lane $level $slack]
+
+    # A loop must be timed in one period, so a path under set_max_delay or a multicycle window counts as missing.
+    set period [expr {[get_property [$path target_clk] period] * 1e-12}]
+    set window [expr {[$path data_required_time] - [$path target_clk_delay]}]
+    if {[$path is_path_delay] || $window > 1.5 * $period} {
+      puts [format "LOOP lane %d level %d is timed over %.3f ns, not one period" $lane $level [expr {$window * 1e9}]]
+      incr missing
+    }
   }
 }
 puts "LOOP lanes [llength $lanes] loops [expr {8 * [llength $lanes]}]"
 if {$missing > 0} {
-  puts "LOOP no path found for $missing loops"
+  puts "LOOP no single-period path found for $missing loops"
   exit 1
 }

@@ -160,11 +160,13 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS and views, the sign-off command, then the project's own checks on the final design.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/ace.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ace.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
 	scripts/scan_shift.sh --selftest $(BUILD)/final.v || status=1; \
 	scripts/xprop.sh || status=1; \

@@ -9,28 +9,48 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
+# CLOCK GATES
+# ICGx1 from the RTL wrapper gave the lane gate 40 ps and a 70 ps output slew at SS, so every gate takes the x4 master.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # MACRO CLOCK PINS
 # The tree builder would give the register files a macro tree of their own, clocked well ahead of the flops.
-# Their clock pins leave the tree here and join a leaf net of the register tree they came from afterwards.
+# Their clock pins leave the tree here and join the register tree they came from afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  lappend macro_clocks [list $inst [[$inst findITerm rclk] getNet]]
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    [$inst findITerm $pin] disconnect
   }
 }
-puts "CTS macro clock pins disconnected [llength $macro_clocks]"
+puts "CTS macro clock pins disconnected [expr {2 * [llength $macro_clocks]}]"
 
 # TREE
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+estimate_parasitics -placement
+
+# CLOCK PORT
+# The tree's root buffer stands at the middle of the strip, 137 um from the clk port, and the port's BUFx2 driver
+# took 120 ps over that wire at SS. A buffer at the port drives it instead.
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {([$core xMin] + 2 * $dbu) / double($dbu)}]
+set port_y [expr {min([$core yMax] - $dbu, ([$port_box yMin] + [$port_box yMax]) / 2) / double($dbu)}]
+insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -location [list $port_x $port_y] -buffer_name clkbuf_port
 
 # MACRO HOOK-UP
-# Each pin takes the leaf net under its old clock net whose driver stands nearest to the pin.
+# Both clock pins of a register file load 50 fF, ten times a leaf's flops, and on a leaf net they broke the slew
+# limit. Each register file gets a BUFx16f of its own beside its pins, fed from the net above the nearest leaf, so
+# that it stands at the same depth as the leaf buffers.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -60,9 +80,10 @@ proc leaf_nets {root} {
 }
 
 foreach entry $macro_clocks {
-  lassign $entry iterm root
-  set pin [$iterm getBBox]
+  lassign $entry inst root
+  set pin [[$inst findITerm rclk] getBBox]
   set best NULL
+  set best_driver NULL
   set best_distance inf
   foreach net [leaf_nets $root] {
     foreach driver [$net getITerms] {
@@ -71,17 +92,37 @@ foreach entry $macro_clocks {
         set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
         if {$distance < $best_distance} {
           set best $net
+          set best_driver $driver
           set best_distance $distance
         }
       }
     }
   }
-  if {$best eq "NULL"} {
-    set best $root
+  set feed $root
+  if {$best ne "NULL"} {
+    set feed $best
+    set leaf_buffer [$best_driver getInst]
+    if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      set feed [[$leaf_buffer findITerm A] getNet]
+    }
   }
-  $iterm connect $best
-  puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  foreach name {rclk wclk} {
+    [$inst findITerm $name] connect $feed
+  }
+
+  # The buffer goes just outside the macro edge that carries the pins.
+  set macro_box [$inst getBBox]
+  set side [expr {[$pin xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin xMax] ? -1.5 : 1.5}]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu + $side}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+
+  # insert_buffer stops with EST-0104 after the odb edits above unless the parasitics are estimated again.
+  estimate_parasitics -placement
+  set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == rclk || name == wclk"]
+  insert_buffer -net [$feed getName] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name clkbuf_macro
+  puts [format "CTS %s on %s, nearest leaf driver %.1f um away" [$inst getName] [$feed getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # PROPAGATED CLOCKS
@@ -103,7 +144,6 @@ proc mean_arrival {clock} {
 }
 
 set port_box [[$block findBTerm cfg_clk] getBBox]
-set core [$block getCoreArea]
 set delay_x [expr {([$core xMin] + 4 * $dbu) / double($dbu)}]
 set delay_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set delay_buffers 0
@@ -135,7 +175,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow one and hold at the fast one in the same pass.
-repair_timing -setup -repair_tns 100 -max_passes 10
+# The setup margin covers most of the gap between the placement estimate and the extracted layout of run r3.
+# Hold keeps a small margin, because the clk and cfg_clk paths that needed more get it from the flow SDC.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

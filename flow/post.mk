@@ -1,18 +1,18 @@
 # Stages after placement. The Makefile includes this file and provides BUILD, STAMPS, LOGS, OPENROAD and stamp.
 
-ECO ?= 0
-ROUTED := $(if $(filter 1,$(ECO)),$(BUILD)/9_eco.odb,$(BUILD)/9_route.odb)
+ROUTED := $(BUILD)/9_eco.odb
 VIEW_CORNERS := slow typical fast
 VIEWS := $(BUILD)/views
 
-.PHONY: scan cts grt route eco final gds views clock-report loops-routed final-picture post
+.PHONY: scan cts grt route extract eco final gds views clock-report loops-routed final-picture post
 
 post: gds views
 
 # FLOW CONSTRAINTS
-# The scan enable is left free in the flow, so that shift paths get hold repair beside the functional ones.
-$(BUILD)/flow.sdc: $(FLOW_SDC)
-	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' $< > $@
+# The scan enable is left free in the flow, so that shift paths get hold repair beside the functional ones, and
+# the flow's own margins follow the mode's constraints.
+$(BUILD)/flow.sdc: $(FLOW_SDC) flow/margins.sdc
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' $< | cat - flow/margins.sdc > $@
 	@! cmp -s $< $@ || { echo "flow.sdc: no case analysis on scan_en found in $<"; exit 1; }
 
 # SCAN STITCHING
@@ -61,16 +61,26 @@ $(BUILD)/9_route.odb: $(STAMPS)/route.sha
 
 route: $(BUILD)/9_route.odb
 
+# EXTRACTION
+$(STAMPS)/extract.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$< flow/extract.tcl)
+
+$(BUILD)/9_route.spef: $(STAMPS)/extract.sha
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/9_extract.log
+	@test -f $@
+
 # ECO
-# Runs only on request (ECO=1), and the finishing stage then starts from its database.
-$(STAMPS)/eco.sha: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$< $(VIEWS)/ace_slow.spef $(VIEWS)/ace_fast.spef $(BUILD)/flow.sdc flow/eco.tcl $(COMMON_TCL))
+# Repairs what the extracted routed design still misses, and reroutes only the nets that it changed.
+$(STAMPS)/eco.sha: $(BUILD)/9_route.odb $(BUILD)/9_route.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/flow.sdc flow/eco.tcl $(COMMON_TCL))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	@test -f $@
 
 eco: $(BUILD)/9_eco.odb
+
+extract: $(BUILD)/9_route.spef
 
 # FILL AND FINAL DATABASE
 $(STAMPS)/final.sha: $(ROUTED) FORCE

@@ -27,11 +27,11 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-  # Global-route estimates ran up to 33 ps above the extracted setup slack and 15 ps above the extracted hold
-  # slack in run r3, so repair aims past zero by about those gaps.
+  # Global-route estimates ran up to 33 ps above the extracted setup slack in run r3, so setup repair aims 30 ps
+  # past zero. The hold gap was on the clk and cfg_clk paths alone, which the flow SDC covers.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin 20
+  repair_timing -hold -hold_margin 5
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -5,6 +5,23 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 
 source flow/libraries.tcl
+
+# TYPICAL CORNER
+# The specification's clock slew limit is set at the typical corner, which the flow itself never loads.
+define_scene typical -mode default -liberty {}
+set nldm $platform/lib/NLDM
+foreach flavor {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty -corner typical $nldm/asap7sc7p5t_${group}_${flavor}_TT_nldm_${stamp}.lib.gz
+  }
+  read_liberty -corner typical $nldm/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+}
+read_liberty -corner typical $nldm/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+foreach macro $register_files {
+  read_liberty -corner typical $nldm/$macro.lib
+}
+
 read_db $database
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -44,6 +61,40 @@ foreach clock {clk cfg_clk} {
     foreach line $macro_arrivals {
       puts "CLOCK $clock $label macro $line"
     }
+  }
+}
+
+# SLEW AT THE SINKS
+# A pin's slew property is the worst over all corners, so each corner is read from the timing vertex.
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+foreach clock {clk cfg_clk} {
+  foreach scene {slow typical fast} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set slew [pin_slew $pin $scene]
+      if {$slew > 60.0} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "CLOCK %s %s slew_ps max %.1f at %s, %d pins over 60" $clock $scene $worst $worst_pin $over]
   }
 }
 

@@ -2,6 +2,8 @@
 
 ROUTED := $(BUILD)/9_eco.odb
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+MODE_SDC := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 VIEWS := $(BUILD)/views
 
 .PHONY: scan cts grt route extract eco final gds views clock-report loops-routed final-picture post
@@ -109,14 +111,16 @@ $(BUILD)/views.sdc: $(FLOW_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
 $(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl)
+	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl flow/mode_sdc.tcl $(MODE_SDC))
 
 $(VIEWS)/ace.lef: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
-	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib
+	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/12_sdc_$(mode).log &&) true
+	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib && test -f $(VIEWS)/ace_shift.sdc
 
 views: $(VIEWS)/ace.lef
+	$(MAKE) -C model all
 
 # REPORTS ON THE ROUTED DESIGN
 # The loop report estimates wires from placement, so its copy here reads the extracted slow-corner SPEF in place

@@ -47,5 +47,4 @@ write_timing_model -library_name ace_$corner -cell_name ace $views/ace_$corner.l
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/ace.lef
   write_verilog $views/ace.v
-  write_sdc $views/ace.sdc
 }

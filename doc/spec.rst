@@ -512,13 +512,14 @@ and the 0.048 um M4 track grid, so the macros flush with the north core edge kee
    * - Item
      - Value
    * - core
-     - 218.9 x 54.0 um, 200 rows, 4.05:1
+     - 218.484 x 54.000 um (11,798 um2), 200 rows, 4.05:1
    * - margin from core to die
      - 2.16 um on every side
    * - die
-     - 223.2 x 58.3 um
+     - 222.804 x 58.320 um (12,994 um2)
 
-The outline is fixed at RTL freeze.
+The outline was fixed at RTL freeze from the netlist of that time (53.06% at the floorplan), and the floorplan
+script sets it as a constant, so later netlists do not move it.
 
 Placement
 ~~~~~~~~~

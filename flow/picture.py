@@ -1,4 +1,5 @@
 import os
+import re
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -27,37 +28,53 @@ config.produce_special_routing = False
 config.produce_obstructions = False
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK (501/0)"
+config.instance_property_name = "name"
 
 view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
 layout = view.active_cellview().layout()
 top = view.active_cellview().cell
 
-# CELL CLASSES
-classes = [("macro", 0x303030, lambda name: name.startswith("fakeregfile")),
-           ("tap", 0xb0b0b0, lambda name: name.startswith("TAPCELL")),
-           ("flop", 0x2f6db5, lambda name: name.startswith(("SDFH", "DFF"))),
-           ("gate", 0xe08000, lambda name: name.startswith("ICG")),
-           ("slvt", 0xc03030, lambda name: name.endswith("_SL")),
-           ("logic", 0xc8c8c8, lambda name: True)]
-layers = {name: layout.layer(900 + index, 0) for index, (name, _, _) in enumerate(classes)}
+# UNITS
+# Cells take the colour of the unit in their instance path, in the order of the data flow; clock tree cells,
+# repair buffers, taps and fill have colours of their own.
+units = [("macro", 0x303030, r"^$", lambda cell: cell.startswith("fakeregfile")),
+         ("fill", 0xe8e8e8, r"^$", lambda cell: cell.startswith(("FILLER", "DECAP", "TAPCELL"))),
+         ("clock", 0x000000, r"^(clkbuf|clkload|cfg_clk_delay|delaybuf)|u_icg", None),
+         ("input", 0x8c564b, r"^u_input/", None),
+         ("feed", 0xd4a017, r"^u_feed\d/|^u_lane0/u_control/", None),
+         ("levels 0-3", 0x1f77b4, r"^u_lane0/u_level[0-3]/", None),
+         ("levels 4-7", 0x17becf, r"^u_lane0/u_level[4-7]/", None),
+         ("packers", 0x2ca02c, r"^u_lane0/g_substream\[\d\]\.u_packer/", None),
+         ("staging", 0x98df8a, r"^u_lane0/g_substream\[\d\]\.u_staging/", None),
+         ("lane merge", 0xd62728, r"^u_lane0/u_merge/", None),
+         ("output", 0xff7f0e, r"^u_output/", None),
+         ("config", 0x9467bd, r"^u_regs/|^u_(core|cfg)_reset/", None),
+         ("other", 0xb0b0b0, r"", None)]
+patterns = [(name, re.compile(pattern), test) for name, _, pattern, test in units]
+layers = {name: layout.layer(900 + index, 0) for index, (name, _, _, _) in enumerate(units)}
+counts = {name: 0 for name, _, _, _ in units}
 for instance in top.each_inst():
     cell_name = instance.cell.name
     if cell_name not in sizes:
         continue
+    path = str(instance.property("name") or "").replace("\\", "")
     width, height = sizes[cell_name]
     box = pya.DBox(0, 0, width, height).transformed(instance.dcplx_trans).to_itype(layout.dbu)
-    for name, _, test in classes:
-        if test(cell_name):
+    for name, pattern, test in patterns:
+        if (test(cell_name) if test else pattern.search(path)):
             top.shapes(layers[name]).insert(box)
+            counts[name] += 1
             break
 top.clear_insts()
+for name, _, _, _ in units:
+    print(f"PICTURE {name} {counts[name]}")
 
 # VIEW
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
-for index, (name, color, _) in enumerate(classes):
+for index, (name, color, _, _) in enumerate(units):
     props = pya.LayerPropertiesNode()
     props.source = f"{900 + index}/0"
     props.fill_color = props.frame_color = color

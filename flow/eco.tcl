@@ -1,39 +1,157 @@
 source flow/libraries.tcl
+
+set reports $::env(BUILD)/reports
+set output $::env(BUILD)/9_eco.odb
+file mkdir $reports
+file delete -force $output $output.tmp
+
 read_db $::env(BUILD)/9_route.odb
+
+# The ECO times the extracted layout as sign-off does, so it takes the mode's own constraints without the flow's
+# margins. The scan enable is left free, so that shift paths are repaired as well.
 set ::clock_tree_built 1
-read_sdc $::env(BUILD)/flow.sdc
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
-set reports $::env(BUILD)/reports
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# EXTRACTED PARASITICS
-# Each corner reads its own SPEF from the views of the routed design, as sign-off does.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD)/views/ace_$corner.spef
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s %s setup %.2f ps tns %.2f ps hold %.2f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-# CELLS BEFORE THE ECO
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Each net is known by its pins, their cells and where those stand, so that a net whose pins were added, moved
+# or resized shows up as a changed entry.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entry [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
 }
+
+# EXTRACTED PARASITICS
+# ASAP7 has one set of extraction rules, so both corners read the SPEF of the routed design.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/9_route.spef
+}
+report_corners before
+
+# SETUP BY VT SWAP
+# An LVT cell and its SLVT twin share outline and pins, so swapping masters on the failing paths leaves every wire
+# and the extracted parasitics as they are. Each round swaps the LVT gates on the paths still short of the margin.
+# Flops keep their flavour, because a faster clock-to-output would shorten the scan and hold paths they start.
+proc slvt_swaps {block margin} {
+  set db [ord::get_db]
+  set swapped 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    set changed 0
+    foreach end $ends {
+      # The path's pins start with the launch clock; gates count from the start register's output or the port.
+      set data 0
+      foreach pin [lreverse [[$end path] pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          set data [expr {[get_full_name $pin] ni $clock_ports}]
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+          if {[$iterm isOutputSignal]} {
+            set data 1
+          }
+          continue
+        }
+        if {!$data || ![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr changed
+        }
+      }
+    }
+    puts "ECO swap round $round paths [llength $ends] swapped $changed"
+    incr swapped $changed
+    if {$changed == 0} break
+  }
+  return $swapped
+}
+set swapped [slvt_swaps $block 5]
+puts "ECO cells swapped to SLVT $swapped"
+report_corners swapped
+
+# HOLD CHECK
+# Only a hold miss needs new cells and so new wires. Without one the routed database is written as it is.
+set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+if {$hold_worst >= 0.0} {
+  puts [format "ECO hold %.2f ps needs no repair, routing kept" $hold_worst]
+  global_connect
+  write_db $output.tmp
+  file rename -force $output.tmp $output
+  exit
+}
+
+# DESIGN BEFORE THE ECO
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+check_antennas -report_file $reports/eco_antennas_before.log
+set antennas_before [ant::antenna_violation_count]
 
 # REPAIR
-# Only new and resized cells may move, so every other cell is locked around legalization.
+# The incremental router must be started before the first edit, since the resizer reports its changes to it.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 5
+set setup_margin 5
+set hold_margin 5
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -max_passes 5
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes 5
+}
+repair_timing -hold -hold_margin $hold_margin
+report_corners repaired
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked around the legalizer.
+set added 0
+set resized 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -42,32 +160,113 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose
+puts "ECO cells added $added resized $resized"
 
 # CHANGED NETS
-# The router keeps the old wires of a net whose pins changed, so those wires are removed before it runs again.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+# The resizer already removes the wires of the nets it edits. Any other net whose pins changed loses its wires
+# here, because the detailed router keeps every net that still has them.
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name entry} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entry} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
+  incr rerouted
+}
+puts "ECO nets rerouted $rerouted"
+
+# PIN ENDS ON GCELL LINES
+# The incremental router maps a kept wire to each pin that it touches and asks for an access point of that pin
+# inside the same routing clip. A wire that ends on its pin exactly on a gcell line, with the access points on the
+# far side, stops the router with DRT-1231 (net2233 at far_word_q[25]/SE, 1 um from its access point). Such nets
+# are routed again as well.
+set step 570  ;# global-route gcell, 0.57 um
+set edge 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set hit 0
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE && !$hit} {set op [$decoder next]} {
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {$x % $step && $y % $step} continue
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set hit 1
+        break
+      }
     }
   }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    incr edge
+  }
 }
-puts "ECO nets rerouted $changed"
+puts "ECO nets rerouted for pins on gcell lines $edge"
+
 # The incremental router counts the finished wires as demand and reports congestion that the detailed router
 # does not meet, so it is allowed here.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
-# ROUTE
+# DETAILED ROUTE
+# pin_access is left out. Run in this session it left the database without a single wire, and the detailed
+# router then routed the whole block again.
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set kept [$net getName] [list [$wire length] [$wire count]]
+  }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/eco_antennas.log
+set antennas [ant::antenna_violation_count]
+puts "ECO router violations $violations antenna violations $antennas (before $antennas_before)"
+if {$violations > 0} {
+  error "ECO: $violations detailed-route violations, see $reports/eco_drc.rpt"
+}
+if {$antennas > $antennas_before} {
+  error "ECO: antenna violations rose from $antennas_before to $antennas"
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+check_placement
+set rewired 0
+dict for {name shape} $kept {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape} {
+    incr rewired
+  }
+}
+puts "ECO nets kept [dict size $kept], rewired by the router $rewired"
 
 global_connect
-write_db $::env(BUILD)/9_eco.odb
+write_db $output.tmp
+
+# EXTRACTED CHECK
+# ASAP7 has one set of extraction rules, so both corners read the same wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco.spef
+}
+report_corners extracted
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 2 -digits 1 > $reports/eco_hold.rpt
+report_tns -digits 1
+
+file rename -force $output.tmp $output

@@ -107,11 +107,14 @@ set swapped [slvt_swaps $block 5]
 puts "ECO cells swapped to SLVT $swapped"
 report_corners swapped
 
-# HOLD CHECK
-# Only a hold miss needs new cells and so new wires. Without one the routed database is written as it is.
+# HOLD AND ELECTRICAL CHECK
+# Only a hold miss or a slew or load over its limit needs new or resized cells and so new wires. Without one the
+# routed database is written as it is.
 set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
-if {$hold_worst >= 0.0} {
-  puts [format "ECO hold %.2f ps needs no repair, routing kept" $hold_worst]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO hold %.2f ps, slew and load misses %d" $hold_worst $electrical]
+if {$hold_worst >= 0.0 && $electrical == 0} {
+  puts "ECO routing kept"
   global_connect
   write_db $output.tmp
   file rename -force $output.tmp $output
@@ -130,6 +133,10 @@ set antennas_before [ant::antenna_violation_count]
 # REPAIR
 # The incremental router must be started before the first edit, since the resizer reports its changes to it.
 global_route -start_incremental
+
+# Extracted wires load some wide nets more than the estimate did, so slew and load are repaired first.
+repair_design
+puts "ECO slew and load misses after repair [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
 set setup_margin 5
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \

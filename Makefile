@@ -24,10 +24,11 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/ace/base
 
 export FLOW_HOME FLOW_SDC BUILD
 
-# Content stamps: a stage reruns when the hash of its inputs changes, never for a newer date alone.
+# Content stamps: a stage reruns when the hash of its inputs changes, never for a newer date alone. Paths are
+# taken from the project root, so that a clone in another folder keeps its stamps.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(sort $(1))); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
 endef
 

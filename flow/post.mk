@@ -120,7 +120,7 @@ $(VIEWS)/ace.lef: $(STAMPS)/views.sha
 	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib && test -f $(VIEWS)/ace_shift.sdc
 
 views: $(VIEWS)/ace.lef
-	$(MAKE) -C model all
+	$(MAKE) -C model all BUILD=$(CURDIR)/build/model
 
 # REPORTS ON THE ROUTED DESIGN
 # The loop report estimates wires from placement, so its copy here reads the extracted slow-corner SPEF in place

@@ -36,11 +36,20 @@ make_clock_gate() {
 }
 
 make_cell_models() {
-  local file
+  local file flavor
   for file in "$kit"/asap7sc7p5t_*_RVT_*.v; do
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "$1/$(basename "$file" .v)_L.v" || return 1
+    for flavor in L SL; do
+      sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavor/g" "$file" > "$1/$(basename "$file" .v)_$flavor.v" || return 1
+    done
   done
-  ls "$1"/*_L.v > /dev/null 2>&1
+  ls "$1"/*_L.v "$1"/*_SL.v > /dev/null 2>&1
+}
+
+# Fill and tap cells carry no logic and have no model in the kit, so each one the netlist uses gets an empty module.
+make_physical_stubs() {
+  grep -oE '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9_]*_ASAP7_75t_S?L\b' "$1" | sort -u | while read -r cell; do
+    echo "module $cell (); endmodule"
+  done > "$2"
 }
 
 # SIMULATION
@@ -111,7 +120,8 @@ case "${1:-}" in
     models=$work/cells
     mkdir -p $models
     make_cell_models $models || { fail "kit: no cell models in $kit"; finish; }
-    simulate $work/gates "$netlist" $models/*_L.v tb/macros/*.v
+    make_physical_stubs "$netlist" $models/physical.v
+    simulate $work/gates "$netlist" $models/*_L.v $models/*_SL.v $models/physical.v tb/macros/*.v
     ;;
 
 esac

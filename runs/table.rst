@@ -2,7 +2,7 @@ Run table
 =========
 
 Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` on the layout of run r3 and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+``signoff run signoff/ace.toml --record`` on the layout of run r5 and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -88,3 +88,33 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,600 (cells), 6,507 (incl. macros)
      - r03-route
+   * - p5, node flops named, freeze outline held, repair 30 ps past zero
+     - d59f640
+     - detailed placement
+     - +52.9
+     - 0
+     - -6.3 (ideal)
+     -
+     -
+     - 6,185 (incl. macros)
+     - r07-correlation
+   * - r4, p5 with a trial tree (20-flop clusters)
+     - d59f640 and a trial tree script
+     - global route (detailed route stopped to free memory)
+     - +12.2 (global route)
+     - 0
+     - +5.1 (global route)
+     - 0
+     -
+     - 6,419 (incl. macros)
+     - r08-release
+   * - r5, release, clean ``make signoff``
+     - a636cb8, f89da46 from the ECO on
+     - GDS, views and full sign-off
+     - +18.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 5,620 (cells), 6,471 (incl. macros)
+     - r08-release

@@ -163,7 +163,22 @@ the func mode, which has no exception on any loop register::
     LOOP lanes 1 loops 8
 
 Every coder's loop is timed in one period and has non-negative slack. The tightest is level 5 at +46 ps, against
--6 ps on level 6 in r3.
+-6 ps on level 6 in r3. Its worst path, read on the same database and SPEF::
+
+    Startpoint: u_lane0/u_level5/w1_word_q[21]$_DFFE_PP_
+    Endpoint: u_lane0/u_level5/range_q[2]$_DFFE_PP_
+                   318.8  318.8   clock network delay (propagated)
+                         1326.7   data arrival time
+                   268.1 1379.1   clock network delay (propagated)
+                   -30.0 1349.1   clock uncertainty
+                    42.5 1391.6   clock reconvergence pessimism
+                   -19.4 1372.2   library setup time
+                           45.5   slack (MET)
+
+The data path takes 1,008 ps through 23 gates after the W1 word's flop, nearly all LVT and mostly x1
+AOI, OAI and NAND gates. The capture flop's clock arrives 50.7 ps before the launch flop's, and the reconvergence
+credit returns 42.5 ps of that. Wire is a small part of the path, so the level 5 region and macro stay where they
+are.
 
 Own checks
 ----------

@@ -98,7 +98,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 27d36d7 with an empty HOME it took 17 min 31 s and passed.
+The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 42a0b0b with an empty HOME it took 21 min 2 s
+and passed, while a flow run shared the machine; on commit 27d36d7 alone it took 17 min 31 s.
 
 | Command | What it does |
 | --- | --- |

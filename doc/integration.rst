@@ -3,8 +3,10 @@ ACE integration notes
 
 ``ace`` goes into the chip as one hard block with one lane (``LANES`` = 1), about 42,000 cells and four register-file
 macros on ASAP7, built for ``clk`` at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and the
-ACE encoder interface give its function, ports and registers. The block is not signed off yet. Figures from a layout
-run name that run, and the release run will replace them. Coordinates are in um from the die's lower left corner.
+ACE encoder interface give its function, ports and registers. Sign-off passes on run r6, but one of the project's
+own checks misses (see Open items), so the block is not signed off. Figures name the run that made them, r5 for the
+layout up to the detailed route and r6 for what sign-off judged. Coordinates are in um from the die's lower left
+corner.
 
 Outline
 -------
@@ -227,9 +229,6 @@ Open items
 ========  ======================================================================================================
 Run       Item
 ========  ======================================================================================================
-r5        32 pins exceed the 320 ps slew limit at SS (worst 338.4 ps in level 5), on a few wide nets that
-          extraction loads more than the flow's estimate did. The ECO stage now repairs slew on the extracted
-          layout, and that change has not been through sign-off.
 r5        The four-state reset simulation of the final netlist finds ``scan_out`` unknown after reset, because each
           chain ends on a data flop without a reset. It carries data only in shift mode.
 flow      Scan chains cross between gated ``clk`` branches without lock-up latches, and only the change from

@@ -144,12 +144,42 @@ gaps measured in ``runs/r07-correlation.rst``, and the clock slew by the tree's 
 The slew misses sit on a few wide nets: 25 of the 32 pins are gate inputs in level 5, five hang on ``low_q[3]``
 of level 1, and two on a staging buffer's net. At global route the flow estimated them under 320 ps, and the ECO repaired timing but not slew. The
 ECO stage now counts slew and load misses on the extracted layout and runs ``repair_design`` before timing repair.
-That change had not finished sign-off when this record was written, so the slew row stays pending with r5's figure.
+Run r6 below took that change through sign-off.
+
+Run r6: slew repair in the ECO
+------------------------------
+
+Run r6 keeps r5's database up to the detailed route and its extraction, and redoes the rest with commit 5adadf3,
+whose ECO stage counts slew and load misses on the extracted layout and runs ``repair_design`` before timing
+repair. We pulled commit 18baf5d into the clone for the later scripts (the gate-level four-state run, the pending
+list without r3's rows) and took the slew row out of its pending list, so that a pass would show as one. The ECO's
+own lines::
+
+    ECO hold -14.58 ps, slew and load misses 33
+    ECO slew and load misses after repair 5
+    ECO cells added 67 resized 0
+    ECO router violations 0 antenna violations 0 (before 0)
+    ECO extracted slow setup 18.25 ps tns 0.00 ps hold 13.66 ps
+    ECO extracted fast setup 258.24 ps tns 0.00 ps hold 4.81 ps
+
+``repair_design`` put in 5 buffers on 4 nets, and the stage's own count still read 5 misses before the reroute.
+Sign-off, on its own extraction of the routed result::
+
+    PASS  electrical   13 of 13 items passed, 488 s
+    PASS  slack        36 of 36 items passed, 492 s
+    PASS  clocks       16 of 16 items passed, 769 s
+    PASS  rtl          6 of 6 items passed, 1293 s
+    PASS  gatesim      24 of 24 items passed, 1359 s
+    PASS  mutants      2 of 2 items passed, 1362 s
+    SIGNOFF PASS ace: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +18.2 ps at SS and hold +4.8 ps at FF, 41,976 cells are placed, and the rest of the figures move by less
+than 0.1% from r5 (``runs/signoff.csv`` is written by this run).
 
 Decision loops
 --------------
 
-``make loops-routed`` on the final database with the extracted SS parasitics and propagated clocks, with the SDC of
+``make loops-routed`` on the final database of r5 with the extracted SS parasitics (r6 gives the same eight figures) and propagated clocks, with the SDC of
 the func mode, which has no exception on any loop register::
 
     LOOP lane 0 level 0 slack_ns 0.258
@@ -193,11 +223,11 @@ Own checks
    * - four-state reset, RTL
      - 17 passed, 0 failed; its self-test passes
    * - four-state reset, final netlist
-     - did not compile in r5 (``Unknown module type: FILLER_ASAP7_75t_L``): the script had no models for fill cells
+     - r6: 16 passed, 1 failed (``scan_out``). In r5 it did not compile (``Unknown module type: FILLER_ASAP7_75t_L``): the script had no models for fill cells
        or SLVT cells. With both added, the same netlist gives 16 passed, 1 failed: ``scan_out`` is unknown after
        reset, because each chain ends on a data flop without a reset. This stays a listed miss.
    * - Vt share
-     - 0.35% SLVT, limit 25%; its self-test fails at a 0.01% limit as it must
+     - 0.35% SLVT in r5 and 0.36% in r6, limit 25%; its self-test fails at a 0.01% limit as it must
    * - floorplan and scan targets, outline, utilization
      - all items pass (53.14% at the floorplan, core 218.484 x 54.000 um)
    * - loop report
@@ -206,7 +236,6 @@ Own checks
 Not checked or not run
 ----------------------
 
-- The ECO change for slew has not been through sign-off.
 - Paths and power through the register files rest on their typical-only Liberty and on the stated macro power, and
   are estimates.
 - The detailed route of r4 was stopped, so r4 has no routed figures.

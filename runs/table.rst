@@ -2,7 +2,7 @@ Run table
 =========
 
 Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` on the layout of run r5 and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+``signoff run signoff/ace.toml --record`` on the layout of run r6 and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -117,4 +117,14 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 0
      - 5,620 (cells), 6,471 (incl. macros)
+     - r08-release
+   * - r6, r5's routed database, ECO with slew repair
+     - 5adadf3, 18baf5d from fill on
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +18.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 5,621 (cells), 6,472 (incl. macros)
      - r08-release

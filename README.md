@@ -9,7 +9,7 @@ built with one lane (`LANES` = 1); two lanes remain a legal build.
 
 ![routed layout](doc/route.png)
 
-The picture is the routed design of the release run r5 (`runs/r08-release.rst`), drawn by `flow/picture.py` with
+The picture is the routed design of the release run r6 (`runs/r08-release.rst`), drawn by `flow/picture.py` with
 the cells coloured by unit in the order of the data flow: input stage (brown) under the stream input pins, feed and
 lane control (gold), level 0-3 coders (blue), level 4-7 coders (cyan) beside their register files (dark grey), the
 eight packers (green) and staging buffers (light green), the lane merge (red), the output merge (orange) over the
@@ -18,31 +18,32 @@ and fill (pale grey).
 
 ## Targets and results
 
-Figures come from the release run r5 (`runs/r08-release.rst`): a clean `make signoff` of commit a636cb8, resumed
-at the ECO stage with the ECO script of commit f89da46. The design is not signed off. `signoff run` gives SIGNOFF FAIL:
-32 pins exceed the slew limit at SS, and four pending rows of run r3 now pass and still stood in the list during the
-run. The pending list has since dropped those four rows, so the slew misses remain the one failing sign-off item, and
-they stand in `signoff/pending`. All eight decision loops close with positive slack.
+Figures come from the release run r6 (`runs/r08-release.rst`). It took the routed database of r5, a clean
+`make signoff` of commit a636cb8, and redid the ECO stage with the slew repair of commit 5adadf3, then fill, GDS,
+views, sign-off and the project's own checks, with the files of commit 18baf5d. `signoff run signoff/ace.toml`
+gives SIGNOFF PASS: 28 checks passed, none failed. All eight decision loops close with positive slack. One own
+check misses: the four-state reset simulation of the final netlist finds `scan_out` unknown after reset, so the
+project's own scripts do not all pass and the block is not signed off.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +18.3 ps at SS; +186.6 ps at TT; shift mode +1,599 ps | r5, sign-off slack |
-| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.7 ps at FF, +10.0 ps at TT, +15.0 ps at SS, both modes | r5, sign-off slack |
-| Decision loops | non-negative setup slack at SS, no exception | +0.046 ns (level 5) to +0.258 ns (level 0), all eight | r5, `make loops-routed` |
+| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +18.2 ps at SS; +186.6 ps at TT; shift mode +1,599 ps | r6, sign-off slack |
+| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.8 ps at FF, +10.0 ps at TT, +14.3 ps at SS, both modes | r6, sign-off slack |
+| Decision loops | non-negative setup slack at SS, no exception | +0.046 ns (level 5) to +0.258 ns (level 0), all eight | r6, `make loops-routed` |
 | Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | bench workload; `tests/lanes2/run.sh` |
-| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,968 placed, 40,843 at synthesis, `LANES` = 1 | r5, sign-off |
-| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r5, sign-off goals, `check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 0.35% | r5, `make vt-share` |
-| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | r5, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.64% (18.5 mV) at 43.9 mW | r5, sign-off ir |
-| DRC and LVS | clean | 0 violations, markers only in classes a stock block shows; LVS clean | r5, sign-off drc, lvs |
-| Clock slew | at most 60 ps at TT | 36.7 ps | r5, sign-off clocks |
-| Signal slew | Liberty's limit, 320 ps | 338.4 ps at SS on 32 pins (open) | r5, sign-off electrical |
-| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24 | r5, sign-off bench, gatesim |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | r5, sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | r5, sign-off coverage |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 17 passed, 0 failed | r5, `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 16 passed, 1 failed (`scan_out`, open) | r5, `make xprop`, `scripts/xprop.sh` |
+| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,976 placed, 40,843 at synthesis, `LANES` = 1 | r6, sign-off |
+| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r6, sign-off goals, `check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 0.36% | r6, `make vt-share` |
+| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | r6, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.64% (18.5 mV) at 43.9 mW | r6, sign-off ir |
+| DRC and LVS | clean | 0 violations, markers only in classes a stock block shows; LVS clean | r6, sign-off drc, lvs |
+| Clock slew | at most 60 ps at TT | 36.7 ps | r6, sign-off clocks |
+| Signal slew and load | Liberty's limits | met (r5 had 32 pins over 320 ps at SS) | r6, sign-off electrical |
+| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24 | r6, sign-off bench, gatesim |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | r6, sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | r6, sign-off coverage |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 17 passed, 0 failed | r6, `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 16 passed, 1 failed (`scan_out`, open) | r6, `make xprop`, `scripts/xprop.sh` |
 
 ## RTL freeze
 
@@ -66,20 +67,19 @@ Closed:
 - RTL of the whole block at full size, with `LANES` = 1 as built, and the self-checking bench against the model. The
   bench catches every drawn mutant.
 - Constraints for the `func` and `shift` modes, the sign-off configuration, and the flow from synthesis to GDS, ECO
-  and hand-off views, with `make signoff` run from a clean clone (run r5).
-- Setup, hold, clock slew and the `rtl` check, which failed in r3, pass in r5.
+  and hand-off views, with `make signoff` run from a clean clone (runs r5 and r6).
+- `signoff run` gives SIGNOFF PASS on run r6. Setup, hold, clock slew and the `rtl` check, which failed in r3, pass,
+  and so does the signal slew that r5 missed.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets, outline, four-state reset simulation, Vt
   share, scan shift simulation, loop report (a renamed loop and a multicycle loop).
 
 Open:
 
-- Signal slew at SS: 32 pins on a few wide nets in level 5, level 1 and staging reach 338 ps against Liberty's
-  320 ps, because extraction loads them more than the flow's estimate did. The ECO stage now repairs slew and load
-  on the extracted layout; that change has not been through sign-off.
 - The four-state reset simulation of the final netlist finds `scan_out` unknown after reset, because each chain ends
   on a data flop without a reset; the output carries data only in shift mode.
 - `make signoff` did not run end to end on one commit: r5 was resumed at the ECO stage after its script was
-  corrected (`runs/r08-release.rst`).
+  corrected, and r6 redid the ECO and later stages on r5's routed database with the slew repair
+  (`runs/r08-release.rst`).
 - Scan chains cross between gated clk branches without lock-up latches; only the cfg_clk to clk change has one.
   Hold repair with the scan enable left free covers these crossings, and sign-off hold passes in shift mode.
 - Paths and power through the register files rest on their typical-only Liberty and the stated macro power, so those

@@ -174,7 +174,9 @@ Sign-off, on its own extraction of the routed result::
     SIGNOFF PASS ace: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup is +18.2 ps at SS and hold +4.8 ps at FF, 41,976 cells are placed, and the rest of the figures move by less
-than 0.1% from r5 (``runs/signoff.csv`` is written by this run).
+than 0.1% from r5 (``runs/signoff.csv`` is written by this run). ``signoff run signoff/ace.toml --release`` on the
+same build then gave ``SIGNOFF PASS ace: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its
+record check comparing the figures with ``runs/signoff.csv`` (1,390 s).
 
 Decision loops
 --------------

@@ -21,7 +21,8 @@ and fill (pale grey).
 Figures come from the release run r6 (`runs/r08-release.rst`). It took the routed database of r5, a clean
 `make signoff` of commit a636cb8, and redid the ECO stage with the slew repair of commit 5adadf3, then fill, GDS,
 views, sign-off and the project's own checks, with the files of commit 18baf5d. `signoff run signoff/ace.toml`
-gives SIGNOFF PASS: 28 checks passed, none failed. All eight decision loops close with positive slack. One own
+gives SIGNOFF PASS: 28 checks passed, none failed, and `signoff run --release` on the same build gives SIGNOFF PASS
+with 29. This is release 1.0 of the block. All eight decision loops close with positive slack. One own
 check misses: the four-state reset simulation of the final netlist finds `scan_out` unknown after reset, so the
 project's own scripts do not all pass and the block is not signed off.
 

@@ -31,7 +31,7 @@ project's own scripts do not all pass and the block is not signed off.
 | Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +18.2 ps at SS; +186.6 ps at TT; shift mode +1,599 ps | r6, sign-off slack |
 | Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.8 ps at FF, +10.0 ps at TT, +14.3 ps at SS, both modes | r6, sign-off slack |
 | Decision loops | non-negative setup slack at SS, no exception | +0.046 ns (level 5) to +0.258 ns (level 0), all eight | r6, `make loops-routed` |
-| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | bench workload; `tests/lanes2/run.sh` |
+| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | r6, bench workload; `tests/lanes2/run.sh` |
 | Size | about 50,000 placed cells (synthesis at most 75,000) | 41,976 placed, 40,843 at synthesis, `LANES` = 1 | r6, sign-off |
 | Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r6, sign-off goals, `check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 0.36% | r6, `make vt-share` |

@@ -50,7 +50,7 @@ set_output_delay {*}$core_clock -max 450 $stream_out
 set_output_delay {*}$core_clock -min 0 $stream_out
 
 # SCAN PORTS
-# The chain ends carry no data with scan_en low, but they stay timed, so they get the stream budget.
+# The stitched netlist gates each chain end with scan_en, so scan_out is 0 here; the ports keep the stream budget.
 set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]

@@ -176,7 +176,8 @@ the ``shift`` mode every port has 3.0 ns in and out against the 10 ns test clock
      - 3.0 ns, shift mode
 
 There are no ``s_axil_awprot`` and ``s_axil_arprot`` ports. ``scan_en`` is 0 in functional operation, and
-``scan_out`` is 0 until the scan chains are stitched. Both clocks come from one source. Their ports differ by at
+``scan_out`` is 0 whenever ``scan_en`` is low: in the RTL it is tied to 0, and in the stitched netlist each chain
+end passes through an AND gate with ``scan_en``, so it is known from the first cycle after reset. Both clocks come from one source. Their ports differ by at
 most 20 ps in every mode.
 
 Input stream

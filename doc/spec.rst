@@ -388,7 +388,9 @@ There are two modes:
 Scan is full scan in eight chains of near-equal length, stitched after placement. Every flop is a mux-D SDFH flop,
 which has only QN, so chains invert. A lock-up latch is placed wherever a chain passes from one clock tree to another.
 No chain ends on the first stage of a reset synchronizer, because that stage must drive only the second stage. The
-RTL has only the scan ports, and ``scan_out`` is tied to 0 until stitching.
+RTL has only the scan ports, and ``scan_out`` is tied to 0 until stitching. Stitching drives each ``scan_out`` bit
+from an AND of the chain's last output with ``scan_en``: the chains end on data flops without a reset, so an ungated
+end would be unknown after reset and would toggle in functional operation.
 
 Clock gating
 ------------

@@ -185,6 +185,11 @@ proc feed {inst pin net} {
 }
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$gate_master eq "NULL" || $scan_enable eq "NULL"} {
+  error "no AND2x2_ASAP7_75t_L master or no scan_en net for the scan output gates"
+}
 set table [open $::env(BUILD)/scan_chains.txt w]
 puts $table "# chain position instance clock"
 set summary {}
@@ -225,7 +230,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # The scan output port leaves its tie cell and joins the net of the chain's last output.
+  # The scan output port leaves its tie cell and is driven by an AND of the chain's last output with scan_en.
+  # The chains end on data flops without a reset, so an ungated end would leave scan_out unknown after reset
+  # and toggling in functional operation; gated, scan_out is 0 whenever scan_en is low, as in the RTL.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   foreach iterm [$old getITerms] {
@@ -236,8 +243,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   $port disconnect
-  $port connect $net
   odb::dbNet_destroy $old
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  lassign [port_location "scan_out\[$chain\]"] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  feed $gate A $net
+  feed $gate B $scan_enable
+  set out [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $out
+  $port connect $out
 
   set inverted [expr {$flop_count % 2 ? "inverted" : "true"}]
   lappend summary [format "SCAN chain %d flops %d length %d scan_out %s" $chain $flop_count $position $inverted]

@@ -318,6 +318,16 @@ class Tracer:
                 net = self.netlist.net(name, "D")
             elif kind in ("buffer", "inverter"):
                 net = self.netlist.net(name, "A")
+            elif re.match(r"^AND2x", instance["cell"]) and not any(e["kind"] == "scan_flop" for e in elements):
+                # The output gate: scan_out is the chain end ANDed with scan_en, which is high in shift mode.
+                # One input must come from scan_en without inversion; the chain continues on the other.
+                sources = {pin: self.source(self.netlist.net(name, pin), False) for pin in ("A", "B")}
+                enables = [pin for pin, found in sources.items() if found[0] == "scan_en" and not found[1]]
+                if len(enables) != 1:
+                    return elements, "the output gate %s (%s) has no single plain scan_en input" % (
+                        name, instance["cell"])
+                element["kind"] = "output_gate"
+                net = self.netlist.net(name, "B" if enables[0] == "A" else "A")
             else:
                 return elements, "the chain reaches %s (%s) from its pin %s" % (name, instance["cell"], driver[2])
             elements.append(element)
@@ -543,7 +553,16 @@ def breakage(arguments):
         raise SystemExit("selftest: no complete chain with four flops to break")
     middle = len(flops) // 2
     edits = []
-    if arguments.mode == "tie":
+    if arguments.mode == "enable":
+        gates = [element["name"] for element in elements if element["kind"] == "output_gate"]
+        if not gates:
+            raise SystemExit("selftest: chain %d has no output gate to break" % index)
+        gate = gates[0]
+        pin = [pin for pin in ("A", "B")
+               if tracer.source(netlist.net(gate, pin), False)[0] == "scan_en"][0]
+        edits.append((netlist.instances[gate]["spans"][pin], "1'b1"))
+        note = "scan_en input %s of the output gate %s (chain %d) tied high" % (pin, gate, index)
+    elif arguments.mode == "tie":
         edits.append((netlist.instances[flops[middle]]["spans"]["SI"], "1'b0"))
         note = "SI of %s (chain %d, position %d) tied low" % (flops[middle], index, middle)
     else:
@@ -570,7 +589,7 @@ def main():
     command = commands.add_parser("compare")
     command.add_argument("work")
     command = commands.add_parser("break")
-    command.add_argument("mode", choices=("tie", "swap"))
+    command.add_argument("mode", choices=("tie", "swap", "enable"))
     command.add_argument("netlist")
     command.add_argument("output")
     command.add_argument("models", nargs="+")

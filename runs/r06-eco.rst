@@ -167,7 +167,10 @@ Open items
   detailed route ran first in the release run, above.
 - The ASAP7 technology LEF has no antenna rules, so the antenna comparison finds nothing either way and checks
   nothing.
-- Determinism was not tested by a second run.
+- Determinism at a fixed thread count: the ECO stage of run r6 was run a second time on the same inputs (r6's
+  ``9_route.odb`` and ``9_route.spef``, ``constraints/func.sdc``, ``flow/eco.tcl`` unchanged since 5adadf3, 6
+  threads) and wrote a byte-identical ``9_eco.odb``, with the same ECO lines (67 cells added, 132 nets rerouted,
+  +18.25 ps slow setup and +4.81 ps fast hold on its own extraction) in 2,670 s. Other thread counts were not tried.
 - The slack figures here are the flow's own extraction with the platform's rules. Sign-off extracts again and
   judges the result (``runs/r08-release.rst``).
 - The detailed router still takes most of the time. Pin access alone takes 13 to 16 minutes at three threads,

@@ -353,7 +353,25 @@ proc tied_net {net} {
   return 0
 }
 
-# The next chain elements behind a net: scan inputs and scan outputs, through buffers, inverters and lock-up latches.
+# Whether a net is the scan_en port's net or is driven from it through buffers alone.
+proc driven_by_scan_en {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# The next chain elements behind a net: scan inputs and scan outputs, through buffers, inverters and lock-up latches,
+# and through the AND gate in front of a scan_out port when its other input comes from scan_en.
 proc chain_sinks {net} {
   set found {}
   set waiting [list $net]
@@ -376,6 +394,10 @@ proc chain_sinks {net} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
         }
+      } elseif {[string match AND2x* $master] && $pin in {A B}
+                && [driven_by_scan_en [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
       }
     }
   }

@@ -3,10 +3,10 @@ ACE integration notes
 
 ``ace`` goes into the chip as one hard block with one lane (``LANES`` = 1), about 42,000 cells and four register-file
 macros on ASAP7, built for ``clk`` at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and the
-ACE encoder interface give its function, ports and registers. Sign-off passes on run r6, but one of the project's
-own checks misses (see Open items), so the block is not signed off. Figures name the run that made them, r5 for the
-layout up to the detailed route and r6 for what sign-off judged. Coordinates are in um from the die's lower left
-corner.
+ACE encoder interface give its function, ports and registers. Run r10, a clean ``make signoff`` of one commit, gives
+SIGNOFF PASS and passes every one of the project's own checks. Run r9 built the same final layout and netlist byte for
+byte, and the figures below, read on r9, hold for r10. Figures name the run that made them. Coordinates are in um
+from the die's lower left corner.
 
 Outline
 -------
@@ -28,11 +28,11 @@ Pins
 Signal pins are 0.024 um wide and reach 0.084 um into the die. They lie on M4 on the west edge and on M5 on the north
 and south edges, and the east edge has none. The flow holds each interface to a region of its edge, the middle 40
 um for the streams. The pin placer reruns with each build and orders the bits inside a region for wire length, not
-by index (in run r5 ``s_axis_tdata[0]``, ``[1]`` and ``[2]`` lie at x = 124.188, 127.452 and 131.004). The region is
+by index (in run r9 ``s_axis_tdata[0]``, ``[1]`` and ``[2]`` lie at x = 124.188, 127.452 and 131.004). The region is
 therefore the binding part of the map. The spans below are as built, and the LEF view gives each pin's position.
 
 ===============  ====  =====  =====  ==================================  ==========================
-Interface        Pins  Side   Layer  Region held by the flow             Span in run r5
+Interface        Pins  Side   Layer  Region held by the flow             Span in run r9
 ===============  ====  =====  =====  ==================================  ==========================
 ``s_axis_*``     76    north  M5     x = 91.402 to 131.402               x = 124.176 to 131.400
 ``m_axis_*``     80    south  M5     x = 91.402 to 131.402               x = 105.936 to 131.400
@@ -44,13 +44,13 @@ Interface        Pins  Side   Layer  Region held by the flow             Span in
 ``scan_*``       17    west   M4     y = 0 to 58.320                     y = 31.728 to 54.600
 ===============  ====  =====  =====  ==================================  ==========================
 
-In run r5 the stream inputs landed in the east 8 um of their 40 um window and the outputs in its east 26 um, so the chip's wiring to them must
+In run r9 the stream inputs landed in the east 8 um of their 40 um window and the outputs in its east 26 um, so the chip's wiring to them must
 fan in there. A later build may place them anywhere in the window.
 
 Keep-outs and macros
 --------------------
 
-- The block's signals run on M2 to M7 (run r5 routed nothing on M1, M8 or M9), and its supply grid ends at M7.
+- The block's signals run on M2 to M7 (run r9 routed nothing on M1, M8 or M9), and its supply grid ends at M7.
 - M8 and M9 belong to the chip grid. The LEF view obstructs M1 to M7 over the block and leaves M8 and M9 free.
 - The specification asks for no keep-out outside the die. The 2.16 um margin between core and die holds no cells,
   only the pins and their wires.
@@ -63,10 +63,10 @@ by rule from the outline in each build.
 =====  ======================  ===========  ======  ==================  =================
 Level  Macro                   Orientation  Run     x                   y
 =====  ======================  ===========  ======  ==================  =================
-4      ``fakeregfile_32x46``   MY           r5      46.962 to 53.042    39.360 to 56.160
-5      ``fakeregfile_64x64``   R0           r5      81.042 to 89.402    28.128 to 56.128
-6      ``fakeregfile_64x64``   MY           r5      133.402 to 141.762  28.128 to 56.128
-7      ``fakeregfile_128x64``  R0           r5      169.762 to 178.122  22.560 to 56.160
+4      ``fakeregfile_32x46``   MY           r9      46.962 to 53.042    39.360 to 56.160
+5      ``fakeregfile_64x64``   R0           r9      81.042 to 89.402    28.128 to 56.128
+6      ``fakeregfile_64x64``   MY           r9      133.402 to 141.762  28.128 to 56.128
+7      ``fakeregfile_128x64``  R0           r9      169.762 to 178.122  22.560 to 56.160
 =====  ======================  ===========  ======  ==================  =================
 
 Clocks
@@ -87,16 +87,16 @@ leaf buffers. Sign-off holds the registers at the ports within 30 ps of their cl
 ====================================================  ======================  ===========
 Clock figure at SS, with the port driver              Value (ps)              Run
 ====================================================  ======================  ===========
-``clk``, mean arrival at the registers                301.2                   r5
-``cfg_clk``, mean arrival at the registers            329.2                   r5
-skew (sign-off)                                       50.5                    r5
-port skew (sign-off)                                  17.8                    r5
-worst clock-pin slew at TT                            36.7                    r5
+``clk``, mean arrival at the registers                300.5                   r9
+``cfg_clk``, mean arrival at the registers            328.7                   r9
+skew (sign-off)                                       50.5                    r9
+port skew (sign-off)                                  18.8                    r9
+worst clock-pin slew at TT                            37.0                    r9
 ====================================================  ======================  ===========
 
-The timing views are written without the driving cell. In those sessions the block's own worst hold is +14.4 ps at
-SS and -3.6 ps at FF (run r5), against +4.7 ps at FF in sign-off with the driver, so the chip's clock drivers at the
-two ports must be alike to within a few ps.
+The timing views are written without the driving cell. In those sessions the block's own worst hold is +14.0 ps at
+SS, +2.6 ps at TT and -2.5 ps at FF (run r9), against +4.3 ps at FF in sign-off with the driver, so the chip's clock
+drivers at the two ports must be alike to within a few ps.
 
 Resets
 ------
@@ -132,7 +132,7 @@ Ports                                     Mode   Clock        Input max/min  Out
 ``s_axis_*`` in, ``s_axis_tready`` out    func   ``clk``      500 / 0 ps     500 / 0 ps
 ``m_axis_tready`` in, ``m_axis_*`` out    func   ``clk``      450 / 0 ps     450 / 0 ps
 ``s_axil_*``                              func   ``cfg_clk``  1,100 / 0 ps   1,100 / 0 ps
-``scan_in``, ``scan_out``                 func   ``clk``      500 / 0 ps     500 / 0 ps
+``scan_in``, ``scan_out`` (held at 0)      func   ``clk``      500 / 0 ps     500 / 0 ps
 ``rst_n``, ``cfg_rst_n``                  func   own clock    1,100 / 0 ps
 all other ports                           shift  test clock   3,000 / 0 ps   3,000 / 0 ps
 ========================================  =====  ===========  =============  ==============
@@ -164,12 +164,12 @@ block's share of the chip's budget, and the chip grid's own drop down to the M8 
 ======================  =====================================================  ===
 Figure                  Value                                                  Run
 ======================  =====================================================  ===
-power                   43.9 mW at TT (0.70 V), func mode, estimate            r5
-register files          27.2 mW, estimate                                      r5
-clock tree, flops       6.4 mW and 6.6 mW                                      r5
-other logic             3.8 mW                                                 r5
-leakage                 0.6 mW                                                 r5
-static drop, worst      18.5 mV, 2.64%, estimate                               r5
+power                   43.9 mW at TT (0.70 V), func mode, estimate            r9
+register files          27.2 mW, estimate                                      r9
+clock tree, flops       6.4 mW and 6.6 mW                                      r9
+other logic             3.8 mW                                                 r9
+leakage                 0.6 mW                                                 r9
+static drop, worst      18.5 mV, 2.64%, estimate                               r9
 ======================  =====================================================  ===
 
 The power comes from the bench's ``workload`` run (42,659 cycles, ``clk`` at 1.111 ns, ``cfg_clk`` at 2.222 ns),
@@ -186,17 +186,19 @@ high and the test clock on both clock ports, and ``scan_en`` also opens all cloc
 which have only QN, so each flop inverts the data it passes on. A chain with an odd number of flops therefore gives
 the inverse of what entered it.
 
-The stitcher divides the flops (5,543 in run r5) by eight and gives the remainder to the first chains. Chain 0 carries
+The stitcher divides the flops (5,543 in run r9) by eight and gives the remainder to the first chains. Chain 0 carries
 all ``cfg_clk`` flops ahead of its ``clk`` flops, with a lock-up latch (``scan_lockup_0``, on ``cfg_clk``) between the
-two segments. No chain ends on the first stage of a reset synchronizer. The scan shift simulation passed 17 of 17
-checks on the final netlist of run r5.
+two segments. No chain ends on the first stage of a reset synchronizer. Each chain end reaches its ``scan_out`` bit
+through an AND2 gate with ``scan_en`` (``scan_out_gate_k``), so ``scan_out`` is 0 whenever ``scan_en`` is low, also
+right after reset. The scan shift simulation passed 17 of 17 checks on the final netlist of run r9, and the
+four-state reset simulation of that netlist found every output known after reset (17 of 17).
 
 =======  =====  ==============  ============  ===
 Chains   Flops  Other elements  ``scan_out``  Run
 =======  =====  ==============  ============  ===
-0        693    lock-up latch   inverted      r5
-1 to 6   693                    inverted      r5
-7        692                    true          r5
+0        693    lock-up latch   inverted      r9
+1 to 6   693                    inverted      r9
+7        692                    true          r9
 =======  =====  ==============  ============  ===
 
 Views
@@ -229,8 +231,6 @@ Open items
 ========  ======================================================================================================
 Run       Item
 ========  ======================================================================================================
-r5        The four-state reset simulation of the final netlist finds ``scan_out`` unknown after reset, because each
-          chain ends on a data flop without a reset. It carries data only in shift mode.
 flow      Scan chains cross between gated ``clk`` branches without lock-up latches, and only the change from
           ``cfg_clk`` to ``clk`` has one. Hold repair with the scan enable free covers these crossings, and
           sign-off hold passes in shift mode.

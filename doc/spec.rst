@@ -800,7 +800,7 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
      - Rate
    * - one lane at one byte per cycle
      - 900.1 MB/s
-   * - one lane, workload, measured (run r5)
+   * - one lane, workload, measured (runs r5 and r9)
      - 901 MB/s
    * - two lanes at one byte per cycle
      - 2 x 1 byte / 1.111 ns = 1,800.2 MB/s, 0.01% over the chip plan's 1,800 MB/s, one lost cycle in 10,000 per lane
@@ -814,7 +814,7 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
      - n bytes per 8 output beats, 112.5 x n MB/s
    * - two lanes, blocks of n < 16 bytes on both lanes
      - 2n bytes per 16 output beats, 112.5 x n MB/s
-   * - block change without a gap, measured (run r5)
+   * - block change without a gap, measured (runs r5 and r9)
      - 0.00 cycles lost per block
 
 The bench measures the kept bytes that s_axis accepts between the first and the last accepted beat, so the input

@@ -2,7 +2,7 @@ Run table
 =========
 
 Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` on the layout of run r6 and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+``signoff run signoff/ace.toml --record`` on the layout of run r10 (identical to r9's) and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -128,3 +128,23 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,621 (cells), 6,472 (incl. macros)
      - r08-release
+   * - r9, clean ``make signoff`` end to end, scan output gates
+     - 3df7c8c
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +13.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 5,621 (cells), 6,472 (incl. macros)
+     - r09-clean-rebuild
+   * - r10, r9 repeated: same final DEF, netlist and figures
+     - b8707d9
+     - GDS, views, full sign-off and own checks (SIGNOFF PASS, all own checks pass)
+     - +13.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 5,621 (cells), 6,472 (incl. macros)
+     - r09-clean-rebuild

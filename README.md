@@ -9,7 +9,7 @@ built with one lane (`LANES` = 1); two lanes remain a legal build.
 
 ![routed layout](doc/route.png)
 
-The picture is the routed design of the release run r6 (`runs/r08-release.rst`), drawn by `flow/picture.py` with
+The picture is the routed design of run r10 (`runs/r09-clean-rebuild.rst`), drawn by `flow/picture.py` with
 the cells coloured by unit in the order of the data flow: input stage (brown) under the stream input pins, feed and
 lane control (gold), level 0-3 coders (blue), level 4-7 coders (cyan) beside their register files (dark grey), the
 eight packers (green) and staging buffers (light green), the lane merge (red), the output merge (orange) over the
@@ -18,33 +18,33 @@ and fill (pale grey).
 
 ## Targets and results
 
-Figures come from the release run r6 (`runs/r08-release.rst`). It took the routed database of r5, a clean
-`make signoff` of commit a636cb8, and redid the ECO stage with the slew repair of commit 5adadf3, then fill, GDS,
-views, sign-off and the project's own checks, with the files of commit 18baf5d. `signoff run signoff/ace.toml`
-gives SIGNOFF PASS: 28 checks passed, none failed, and `signoff run --release` on the same build gives SIGNOFF PASS
-with 29. This is release 1.0 of the block. All eight decision loops close with positive slack. One own
-check misses: the four-state reset simulation of the final netlist finds `scan_out` unknown after reset, so the
-project's own scripts do not all pass and the block is not signed off.
+Figures come from run r10 (`runs/r09-clean-rebuild.rst`): `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of commit b8707d9 with an empty build folder, from synthesis through the ECO stage, GDS and views to sign-off and the
+project's own checks, in one run of 2 h 22 min at 8 threads that ended with exit status 0. `signoff run
+signoff/ace.toml` gives SIGNOFF PASS (28 checks passed, none failed), `signoff run --release` on the same build gives
+SIGNOFF PASS with 29, and every one of the project's own checks passes. All eight decision loops close with positive
+slack. Run r9, the same command on commit 3df7c8c, built a byte-identical final DEF and netlist with the same sign-off
+figures; there only the floorplan check's chain trace failed, because it did not yet pass the new scan output gates.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +18.2 ps at SS; +186.6 ps at TT; shift mode +1,599 ps | r6, sign-off slack |
-| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.8 ps at FF, +10.0 ps at TT, +14.3 ps at SS, both modes | r6, sign-off slack |
-| Decision loops | non-negative setup slack at SS, no exception | +0.046 ns (level 5) to +0.258 ns (level 0), all eight | r6, `make loops-routed` |
-| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | r6, bench workload; `tests/lanes2/run.sh` |
-| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,976 placed, 40,843 at synthesis, `LANES` = 1 | r6, sign-off |
-| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r6, sign-off goals, `check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 0.36% | r6, `make vt-share` |
-| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | r6, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.64% (18.5 mV) at 43.9 mW | r6, sign-off ir |
-| DRC and LVS | clean | 0 violations, markers only in classes a stock block shows; LVS clean | r6, sign-off drc, lvs |
-| Clock slew | at most 60 ps at TT | 36.7 ps | r6, sign-off clocks |
-| Signal slew and load | Liberty's limits | met (r5 had 32 pins over 320 ps at SS) | r6, sign-off electrical |
-| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24 | r6, sign-off bench, gatesim |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | r6, sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | r6, sign-off coverage |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 17 passed, 0 failed | r6, `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 16 passed, 1 failed (`scan_out`, open) | r6, `make xprop`, `scripts/xprop.sh` |
+| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +13.5 ps at SS; +187.8 ps at TT; shift mode +1,599 ps | r10, sign-off slack |
+| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.3 ps at FF, +8.3 ps at TT, +13.4 ps at SS, both modes | r10, sign-off slack |
+| Decision loops | non-negative setup slack at SS, no exception | +0.041 ns (level 5) to +0.256 ns (level 0), all eight | r10, `make loops-routed` |
+| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | r10, bench workload; `tests/lanes2/run.sh` |
+| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,977 placed, 40,843 at synthesis, `LANES` = 1 | r10, sign-off |
+| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r10, sign-off goals, `check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 0.35% | r10, `make vt-share` |
+| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | r10, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.64% (18.5 mV) at 43.9 mW | r10, sign-off ir |
+| DRC and LVS | clean | 0 violations in the 36 of 138 windows that sign-off's deck ran on (its sample), markers only in the 14 rules a stock block breaks too; LVS clean (metal and vias traced to cell pins, the register files as black boxes) | r10, sign-off drc, lvs |
+| Clock slew | at most 60 ps at TT | 37.0 ps | r10, sign-off clocks |
+| Signal slew and load | Liberty's limits | met, worst 318.9 ps at SS against 320 ps | r10, sign-off electrical |
+| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24 | r10, sign-off bench, gatesim |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | r10, sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | r10, sign-off coverage |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 17 passed, 0 failed | r10, `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 17 passed, 0 failed | r10, `make xprop`, `scripts/xprop.sh` |
 
 ## RTL freeze
 
@@ -68,19 +68,18 @@ Closed:
 - RTL of the whole block at full size, with `LANES` = 1 as built, and the self-checking bench against the model. The
   bench catches every drawn mutant.
 - Constraints for the `func` and `shift` modes, the sign-off configuration, and the flow from synthesis to GDS, ECO
-  and hand-off views, with `make signoff` run from a clean clone (runs r5 and r6).
-- `signoff run` gives SIGNOFF PASS on run r6. Setup, hold, clock slew and the `rtl` check, which failed in r3, pass,
-  and so does the signal slew that r5 missed.
+  and hand-off views, with `make signoff` run end to end from a clean clone of one commit (runs r9 and r10).
+- `signoff run` gives SIGNOFF PASS on run r10, and `signoff run --release` too, and every own check passes. Setup, hold, clock slew and the `rtl`
+  check, which failed in r3, pass, and so does the signal slew that r5 missed.
+- `scan_out` is 0 whenever `scan_en` is low: each chain end passes an AND gate with `scan_en`, so the four-state
+  reset simulation of the final netlist finds every output known after reset.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets, outline, four-state reset simulation, Vt
   share, scan shift simulation, loop report (a renamed loop and a multicycle loop).
 
 Open:
 
-- The four-state reset simulation of the final netlist finds `scan_out` unknown after reset, because each chain ends
-  on a data flop without a reset; the output carries data only in shift mode.
-- `make signoff` did not run end to end on one commit: r5 was resumed at the ECO stage after its script was
-  corrected, and r6 redid the ECO and later stages on r5's routed database with the slew repair
-  (`runs/r08-release.rst`).
+- The flow repeats at a fixed thread count as far as it was tried: r9 and r10, at 8 threads, gave the same final DEF,
+  netlist and sign-off figures; other thread counts were not tried.
 - Scan chains cross between gated clk branches without lock-up latches; only the cfg_clk to clk change has one.
   Hold repair with the scan enable left free covers these crossings, and sign-off hold passes in shift mode.
 - Paths and power through the register files rest on their typical-only Liberty and the stated macro power, so those
@@ -99,8 +98,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 42a0b0b with an empty HOME it took 21 min 2 s
-and passed, while a flow run shared the machine; on commit 27d36d7 alone it took 17 min 31 s.
+The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 3df7c8c with an empty HOME it took 17 min 3 s
+at 4 threads and passed, while run r9 shared the machine; on commit 27d36d7 alone it took 17 min 31 s at 8 threads.
 
 | Command | What it does |
 | --- | --- |

@@ -98,8 +98,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 3df7c8c with an empty HOME it took 17 min 3 s
-at 4 threads and passed, while run r9 shared the machine; on commit 27d36d7 alone it took 17 min 31 s at 8 threads.
+The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit 585fe29 with an empty HOME
+took 19 min 12 s at 8 threads and passed, alone on the machine; `make ci` on commit 3df7c8c took 17 min 3 s at 4
+threads while run r9 shared the machine.
 
 | Command | What it does |
 | --- | --- |

@@ -35,7 +35,7 @@ endef
 COMMON_TCL := flow/libraries.tcl
 
 .PHONY: all synth floorplan macros pdn global_place place picture loops ci-flow ci clean FORCE \
-	check-floorplan check-floorplan-selftest xprop vt-share lanes signoff loops-selftest
+	check-floorplan check-floorplan-selftest xprop vt-share lanes random-init signoff loops-selftest
 all: place
 
 # SYNTHESIS
@@ -148,14 +148,20 @@ lanes:
 	tests/lanes1/run.sh
 	tests/lanes2/run.sh
 
+random-init:
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/random_init/run.sh 2>&1 | tee $(LOGS)/random_init.log
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/random_init/run.sh --selftest 2>&1 | tee $(LOGS)/random_init_selftest.log
+
 # CI
-# The sign-off bench with mutants and coverage, the model test, the flow through global placement and the placed checks.
+# The sign-off bench with mutants and coverage, the model test, the flow through global placement, the placed checks
+# and the pin slots' self-test.
 ci:
 	signoff run signoff/ace.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 	$(MAKE) -C model test
 	$(MAKE) ci-flow
 	signoff run signoff/ace.toml --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
-	$(MAKE) check-floorplan check-floorplan-selftest xprop
+	$(MAKE) check-floorplan check-floorplan-selftest pins-selftest xprop
 
 -include flow/post.mk
 
@@ -175,7 +181,13 @@ signoff: gds views
 	$(MAKE) vt-share FINAL_DB=$(BUILD)/final.odb || status=1; \
 	SCAN_STITCHED=1 PLACED_DB=$(BUILD)/final.odb FLOORPLAN_DB=$(FLOORPLAN_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	SCAN_DB=$(BUILD)/final.odb PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) SELFTEST_DIR=$(BUILD)/selftest \
+	  $(OPENROAD) scripts/check_floorplan_selftest.tcl || status=1; \
 	$(MAKE) loops-routed || status=1; \
+	scripts/view_slack.sh $(foreach corner,slow typical fast,$(LOGS)/12_views_$(corner).log) || status=1; \
+	scripts/view_slack.sh --selftest $(LOGS)/12_views_slow.log || status=1; \
+	$(MAKE) check-lef-selftest || status=1; \
+	$(MAKE) random-init || status=1; \
 	exit $$status
 
 clean:

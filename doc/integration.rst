@@ -25,27 +25,77 @@ core    218.484     54.000       11,798
 Pins
 ----
 
-Signal pins are 0.024 um wide and reach 0.084 um into the die. They lie on M4 on the west edge and on M5 on the north
-and south edges, and the east edge has none. The flow holds each interface to a region of its edge, the middle 40
-um for the streams. The pin placer reruns with each build and orders the bits inside a region for wire length, not
-by index (in run r9 ``s_axis_tdata[0]``, ``[1]`` and ``[2]`` lie at x = 124.188, 127.452 and 131.004). The region is
-therefore the binding part of the map. The spans below are as built, and the LEF view gives each pin's position.
+Every signal pin has a fixed slot, computed at the macros stage from its interface and bit index, so each build
+places the same pins at the same positions. Pins are 0.024 um wide and reach 0.084 um into the die. West pins lie on
+M4 tracks and north and south pins on M5 tracks, both at 0.012 + 0.048k um, so the chip's wires reach each pin
+straight along its track. The east edge has no pins.
 
-===============  ====  =====  =====  ==================================  ==========================
-Interface        Pins  Side   Layer  Region held by the flow             Span in run r9
-===============  ====  =====  =====  ==================================  ==========================
-``s_axis_*``     76    north  M5     x = 91.402 to 131.402               x = 124.176 to 131.400
-``m_axis_*``     80    south  M5     x = 91.402 to 131.402               x = 105.936 to 131.400
-``s_axil_*``     98    west   M4     y = 0 to 58.320                     y = 2.640 to 57.576
-``clk``          1     west   M4     y = 0 to 58.320                     y = 55.440 to 55.464
-``cfg_clk``      1     west   M4     y = 0 to 58.320                     y = 31.248 to 31.272
-``rst_n``        1     west   M4     y = 0 to 58.320                     y = 35.760 to 35.784
-``cfg_rst_n``    1     west   M4     y = 0 to 58.320                     y = 32.976 to 33.000
-``scan_*``       17    west   M4     y = 0 to 58.320                     y = 31.728 to 54.600
-===============  ====  =====  =====  ==================================  ==========================
+- North: the 76 ``s_axis_*`` pins at a pitch of 10 M5 tracks (0.480 um). The bytes of ``s_axis_tdata`` are in bit
+  order from the west, each followed by its ``s_axis_tkeep`` bit, and ``tvalid``, ``tready``, ``tlast`` and
+  ``tdest`` close the row at its east end.
+- South: the 80 ``m_axis_*`` pins in the same way from the same first track, closed by ``tvalid``, ``tready``,
+  ``tlast``, ``tid`` and ``tuser``. Bit k of ``tdata`` and of ``tkeep`` lies at the same x on both edges.
+- West: 119 pins at a pitch of 9 M4 tracks (0.432 um). From south to north they are ``scan_en``, ``scan_in[0]`` to
+  ``[7]``, ``scan_out[0]`` to ``[7]``, the AXI4-Lite channels in the order AW, W, B, AR and R, then ``cfg_rst_n``,
+  ``cfg_clk``, ``clk`` and ``rst_n``. Two slots on either side of the clock pair are left empty.
 
-In run r9 the stream inputs landed in the east 8 um of their 40 um window and the outputs in its east 26 um, so the chip's wiring to them must
-fan in there. A later build may place them anywhere in the window.
+The 80 south slots span 37.92 um and sit in the middle 40 um of the die (x = 91.402 to 131.402), between the level 5
+and level 6 macros. A pitch of 11 tracks would need 41.76 um. The west edge holds 119 pins and four empty slots, which
+span 52.70 um of the 58.32 um edge at 9 tracks and would need 58.56 um at 10. The AXI4-Lite pins take the middle of
+the west edge (y = 10.140 to 52.044), and the configuration registers are placed in a column along them, with
+``cfg_clk`` and ``cfg_rst_n`` next to the R channel. The stream rows meet the input stage and the output merge in the
+middle of the die.
+
+The LEF view with this map is committed as the block's contract with the chip, and sign-off fails when a build
+writes a different LEF. The table below is written by ``scripts/pin_map.py`` from the built LEF view (``make pin-map``). Positions are the
+pin centres along their edge, x on the north and south edges and y on the west edge. Where a bus has two pitches,
+the larger one is the step over an interleaved ``tkeep`` bit.
+
+.. pin map begin, written by scripts/pin_map.py from the built LEF
+
+======================  =========  =====  =====  ==========  =============  ===============
+Port                    Direction  Edge   Layer  Bit 0 (um)  Last bit (um)  Pitch (um)
+======================  =========  =====  =====  ==========  =============  ===============
+``scan_en``             input      west   M4     2.796
+``scan_in[7:0]``        input      west   M4     3.228       6.252          0.432
+``scan_out[7:0]``       output     west   M4     6.684       9.708          0.432
+``s_axil_awaddr[7:0]``  input      west   M4     10.140      13.164         0.432
+``s_axil_awvalid``      input      west   M4     13.596
+``s_axil_awready``      output     west   M4     14.028
+``s_axil_wdata[31:0]``  input      west   M4     14.460      27.852         0.432
+``s_axil_wstrb[3:0]``   input      west   M4     28.284      29.580         0.432
+``s_axil_wvalid``       input      west   M4     30.012
+``s_axil_wready``       output     west   M4     30.444
+``s_axil_bresp[1:0]``   output     west   M4     30.876      31.308         0.432
+``s_axil_bvalid``       output     west   M4     31.740
+``s_axil_bready``       input      west   M4     32.172
+``s_axil_araddr[7:0]``  input      west   M4     32.604      35.628         0.432
+``s_axil_arvalid``      input      west   M4     36.060
+``s_axil_arready``      output     west   M4     36.492
+``s_axil_rdata[31:0]``  output     west   M4     36.924      50.316         0.432
+``s_axil_rresp[1:0]``   output     west   M4     50.748      51.180         0.432
+``s_axil_rvalid``       output     west   M4     51.612
+``s_axil_rready``       input      west   M4     52.044
+``cfg_rst_n``           input      west   M4     52.476
+``cfg_clk``             input      west   M4     53.772
+``clk``                 input      west   M4     54.204
+``rst_n``               input      west   M4     55.500
+``m_axis_tdata[63:0]``  output     south  M5     92.460      126.060        0.480 and 0.960
+``m_axis_tkeep[7:0]``   output     south  M5     96.300      126.540        4.320
+``m_axis_tvalid``       output     south  M5     127.020
+``m_axis_tready``       input      south  M5     127.500
+``m_axis_tlast``        output     south  M5     127.980
+``m_axis_tid``          output     south  M5     128.460
+``m_axis_tuser[3:0]``   output     south  M5     128.940     130.380        0.480
+``s_axis_tdata[63:0]``  input      north  M5     92.460      126.060        0.480 and 0.960
+``s_axis_tkeep[7:0]``   input      north  M5     96.300      126.540        4.320
+``s_axis_tvalid``       input      north  M5     127.020
+``s_axis_tready``       output     north  M5     127.500
+``s_axis_tlast``        input      north  M5     127.980
+``s_axis_tdest``        input      north  M5     128.460
+======================  =========  =====  =====  ==========  =============  ===============
+
+.. pin map end
 
 Keep-outs and macros
 --------------------
@@ -190,16 +240,29 @@ The stitcher divides the flops (5,543 in run r9) by eight and gives the remainde
 all ``cfg_clk`` flops ahead of its ``clk`` flops, with a lock-up latch (``scan_lockup_0``, on ``cfg_clk``) between the
 two segments. No chain ends on the first stage of a reset synchronizer. Each chain end reaches its ``scan_out`` bit
 through an AND2 gate with ``scan_en`` (``scan_out_gate_k``), so ``scan_out`` is 0 whenever ``scan_en`` is low, also
-right after reset. The scan shift simulation passed 17 of 17 checks on the final netlist of run r9, and the
-four-state reset simulation of that netlist found every output known after reset (17 of 17).
+right after reset.
 
-=======  =====  ==============  ============  ===
-Chains   Flops  Other elements  ``scan_out``  Run
-=======  =====  ==============  ============  ===
-0        693    lock-up latch   inverted      r9
-1 to 6   693                    inverted      r9
-7        692                    true          r9
-=======  =====  ==============  ============  ===
+The ``clk`` flops are taken in clock branch order: the branches of the level gates (level 0 to 7), the branch of the
+lane gate, then the flops on the ungated ``clk``, from west to east within a branch. Cut into chains in that order,
+most chains stay on one branch. Wherever a chain passes from one branch to another, a lock-up latch is placed beside
+the next flop and clocked from the branch it leaves. The latch is named ``scan_lockup_k_n`` for crossing n of chain k,
+counted from 0 (from 1 after ``scan_lockup_0`` in chain 0). It is transparent while its clock is low, so its output
+changes half a test cycle after the launching edge, and the skew between the two branches costs no hold margin.
+
+The scan shift simulation passed 17 of 17 checks on the final netlist of run r9, and the four-state reset simulation
+of that netlist found every output known after reset (17 of 17). With the branch order of run r12, the shift
+simulation passed 17 of 17 checks on a netlist written after the clock tree, through all ten latches.
+
+=======  =====  =========  ===============  ============  ===
+Chain    Flops  Crossings  Lock-up latches  ``scan_out``  Run
+=======  =====  =========  ===============  ============  ===
+0        693    4          4                inverted      r12
+1        693    2          2                inverted      r12
+2        693    3          3                inverted      r12
+3 to 5   693    0          0                inverted      r12
+6        693    1          1                inverted      r12
+7        692    0          0                true          r12
+=======  =====  =========  ===============  ============  ===
 
 Views
 -----
@@ -214,7 +277,7 @@ LEF and netlist come from the TT session, and the SDC of each mode from a sessio
 View     Files                     Note
 =======  ========================  =============================================================================
 GDS      ``final.gds``             the register files are empty black boxes, so their layout must be merged in
-LEF      ``ace.lef``               abstract with the pins as built and an obstruction on M1 to M7
+LEF      ``ace.lef``               the fixed pins, and obstructions that cover the die on M1 to M7 outside the pins
 Liberty  ``ace_<corner>.lib``      timing models written from an SDC without the clock ports' driving cell
 netlist  ``ace.v``                 final netlist with the scan chains stitched
 SPEF     ``ace_<corner>.spef``     the same wires at all corners, because ASAP7 has one set of extraction rules
@@ -231,10 +294,8 @@ Open items
 ========  ======================================================================================================
 Run       Item
 ========  ======================================================================================================
-flow      Scan chains cross between gated ``clk`` branches without lock-up latches, and only the change from
-          ``cfg_clk`` to ``clk`` has one. Hold repair with the scan enable free covers these crossings, and
-          sign-off hold passes in shift mode.
+r12       Chains are stitched in clock branch order with a lock-up latch at every branch crossing, but the
+          build has only been run to global routing. Routing, sign-off and the final netlist checks remain to
+          be run with the latches.
 flow      The GDS has no layout for the register files, and DRC and LVS took them as their LEF pins.
-r3 views  The LEF obstruction stops at x = 220.644, so the east 2.16 um of the die is open on M1 to M7 in the
-          abstract. Nothing of the block lies there.
 ========  ======================================================================================================

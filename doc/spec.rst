@@ -386,7 +386,10 @@ There are two modes:
 - ``shift``: ``scan_en`` = 1, and both clock ports carry the 100 MHz test clock in phase.
 
 Scan is full scan in eight chains of near-equal length, stitched after placement. Every flop is a mux-D SDFH flop,
-which has only QN, so chains invert. A lock-up latch is placed wherever a chain passes from one clock tree to another.
+which has only QN, so chains invert. The flops are taken in clock branch order, first the branches of the level gates
+(level 0 to 7), then the branch of the lane gate, then the flops on the ungated ``clk``, so each chain passes between
+as few branches as the equal chain lengths allow. A lock-up latch is placed wherever a chain passes from one clock
+branch to another, and it is clocked from the branch that launches the data.
 No chain ends on the first stage of a reset synchronizer, because that stage must drive only the second stage. The
 RTL has only the scan ports, and ``scan_out`` is tied to 0 until stitching. Stitching drives each ``scan_out`` bit
 from an AND of the chain's last output with ``scan_en``: the chains end on data flops without a reset, so an ungated

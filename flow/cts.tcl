@@ -38,14 +38,17 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 estimate_parasitics -placement
 
-# CLOCK PORT
+# CLOCK PORTS
 # The tree's root buffer stands at the middle of the strip, 137 um from the clk port, and the port's BUFx2 driver
-# took 120 ps over that wire at SS. A buffer at the port drives it instead.
-set port_box [[$block findBTerm clk] getBBox]
+# took 120 ps over that wire at SS. A buffer at the port drives it instead. cfg_clk gets the same buffer at the same
+# distance from its port, so that both ports load the chip's drivers alike and any driver delays both clocks equally.
 set core [$block getCoreArea]
-set port_x [expr {([$core xMin] + 2 * $dbu) / double($dbu)}]
-set port_y [expr {min([$core yMax] - $dbu, ([$port_box yMin] + [$port_box yMax]) / 2) / double($dbu)}]
-insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -location [list $port_x $port_y] -buffer_name clkbuf_port
+foreach {port name} {clk clkbuf_port cfg_clk clkbuf_port_cfg} {
+  set port_box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$core xMin] + 2 * $dbu) / double($dbu)}]
+  set port_y [expr {min([$core yMax] - $dbu, ([$port_box yMin] + [$port_box yMax]) / 2) / double($dbu)}]
+  insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_L -location [list $port_x $port_y] -buffer_name $name
+}
 
 # MACRO HOOK-UP
 # Both clock pins of a register file load 50 fF, ten times a leaf's flops, and on a leaf net they broke the slew
@@ -143,9 +146,11 @@ proc mean_arrival {clock} {
   expr {$sum / $count}
 }
 
+# The delay buffers go behind the port buffer, which stays the port's only load.
 set port_box [[$block findBTerm cfg_clk] getBBox]
 set delay_x [expr {([$core xMin] + 4 * $dbu) / double($dbu)}]
 set delay_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set port_buffer [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
 set delay_buffers 0
 set step_delay 0.0
 for {set round 0} {$round < 10} {incr round} {
@@ -161,7 +166,7 @@ for {set round 0} {$round < 10} {incr round} {
   }
   set added [expr {$step_delay > 0 ? max(1, int(0.8 * $gap / $step_delay)) : 1}]
   for {set index 0} {$index < $added} {incr index} {
-    set net [[[$block findBTerm cfg_clk] getNet] getName]
+    set net [[[$port_buffer findITerm Y] getNet] getName]
     insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list $delay_x $delay_y] \
       -buffer_name cfg_clk_delay_$delay_buffers
     incr delay_buffers

@@ -8,9 +8,10 @@ file delete -force $output $output.tmp
 read_db $::env(BUILD)/9_route.odb
 
 # The ECO times the extracted layout as sign-off does, so it takes the mode's own constraints without the flow's
-# margins. The scan enable is left free, so that shift paths are repaired as well.
+# margins, and like the flow without the ports' driving cell. The scan enable is left free, so that shift paths
+# are repaired as well.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(BUILD)/undriven.sdc
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]

@@ -14,10 +14,8 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DF
 source flow/regions.tcl
 
 # GLOBAL PLACEMENT
-# A first pass without the ports lets the pins follow the logic before the timing-driven pass.
+# The pins are fixed at the macros stage, so the logic is placed towards them in one pass.
 set density 0.62
-global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement

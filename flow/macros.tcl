@@ -114,21 +114,114 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo -row_min_width $shortest
 
 # PINS
-# Stream inputs take the middle 40 um of the north edge and stream outputs the middle of the south edge.
-set die [$block getDieArea]
-set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set die_top [expr {[$die yMax] / double($dbu)}]
-set stream_left [expr {$die_middle - 20.0}]
-set stream_right [expr {$die_middle + 20.0}]
-set_io_pin_constraint -region top:$stream_left-$stream_right -pin_names [get_ports s_axis_*]
-set_io_pin_constraint -region bottom:$stream_left-$stream_right -pin_names [get_ports m_axis_*]
-
-# Clocks, resets, configuration and scan ports share the west edge, clear of a level 4 macro standing at that edge.
-set west_top $die_top
-if {$outer < $shortest} {
-  set west_top [expr {$core_top - [[[dict get $macros 0 4] getMaster] getHeight] / double($dbu) - 2 * $halo}]
+# Every signal pin has a fixed slot computed from its interface and bit index, so that the block's LEF stays the
+# same from build to build. North and south pins sit on M5 tracks and west pins on M4 tracks.
+proc port_bits {pattern} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp "^${pattern}(\\\[(\\d+)\\\])?\$" $name -> - index]} {
+      lappend bits [list [expr {$index eq "" ? 0 : $index}] $name]
+    }
+  }
+  if {![llength $bits]} {
+    error "no port matches $pattern"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
-set_io_pin_constraint -region left:0-$west_top -pin_names [get_ports {clk cfg_clk rst_n cfg_rst_n s_axil_* scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+set track 0.048
+set track_offset 0.012
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set pin_long 0.084
+set pin_short 0.024
+set placed [dict create]
+
+proc place_slots {slots layer pitch_tracks edge} {
+  global track track_offset die_top die_middle die_centre_y pin_long pin_short placed
+  set pitch [expr {$pitch_tracks * $track}]
+  set span [expr {([llength $slots] - 1) * $pitch}]
+  set centre [expr {$edge eq "west" ? $die_centre_y : $die_middle}]
+  set first [expr {$track_offset + round(($centre - $span / 2.0 - $track_offset) / $track) * $track}]
+  set index 0
+  foreach name $slots {
+    set along [expr {$first + $index * $pitch}]
+    incr index
+    if {$name eq "-"} {
+      continue
+    }
+    if {[dict exists $placed $name]} {
+      error "port $name has two pin slots"
+    }
+    switch $edge {
+      north { set location [list $along [expr {$die_top - $pin_long / 2.0}]] ; set size [list $pin_short $pin_long] }
+      south { set location [list $along [expr {$pin_long / 2.0}]] ; set size [list $pin_short $pin_long] }
+      west { set location [list [expr {$pin_long / 2.0}] $along] ; set size [list $pin_long $pin_short] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    dict set placed $name [list $edge $along]
+  }
+  return [list $first [expr {$first + $span}]]
+}
+
+# Stream bytes each carry their tkeep bit on the east side, and handshakes close the row at its east end.
+# Both edges start at the same track, so that tdata[k] and tkeep[k] line up across the die.
+proc stream_slots {prefix sideband} {
+  set data [port_bits ${prefix}_tdata]
+  set keep [port_bits ${prefix}_tkeep]
+  set slots {}
+  for {set byte 0} {$byte < [llength $keep]} {incr byte} {
+    lappend slots {*}[lrange $data [expr {8 * $byte}] [expr {8 * $byte + 7}]] [lindex $keep $byte]
+  }
+  foreach pattern $sideband {
+    lappend slots {*}[port_bits ${prefix}_$pattern]
+  }
+  return $slots
+}
+set stream_pitch 10
+set north [stream_slots s_axis {tvalid tready tlast tdest}]
+set south [stream_slots m_axis {tvalid tready tlast tid tuser}]
+lappend north {*}[lrepeat [expr {[llength $south] - [llength $north]}] -]
+lassign [place_slots $south M5 $stream_pitch south] stream_left stream_right
+place_slots $north M5 $stream_pitch north
+puts [format "PINS stream pitch %.3f um from x %.3f to %.3f um" [expr {$stream_pitch * $track}] $stream_left $stream_right]
+
+# The west pins fill the edge, so a level 4 macro standing at that edge would block them.
+if {$outer < $shortest} {
+  error "a level 4 macro stands at the west edge, clear of the west pins only with an outer gap of $shortest um"
+}
+
+# West edge from south to north: scan, AXI4-Lite channels in channel order, then the clocks. The AXI4-Lite
+# block is centred on the edge, where the configuration registers sit, and cfg_clk is its neighbour.
+# Two empty slots on either side of the clock pair keep the clocks clear of the reset and bus pins.
+set west [list {*}[port_bits scan_en] {*}[port_bits scan_in] {*}[port_bits scan_out]]
+foreach channel {{awaddr awvalid awready} {wdata wstrb wvalid wready} {bresp bvalid bready}
+                 {araddr arvalid arready} {rdata rresp rvalid rready}} {
+  foreach signal $channel {
+    lappend west {*}[port_bits s_axil_$signal]
+  }
+}
+lappend west {*}[port_bits cfg_rst_n] - - {*}[port_bits cfg_clk] {*}[port_bits clk] - - {*}[port_bits rst_n]
+set west_pitch 9
+lassign [place_slots $west M4 $west_pitch west] west_bottom west_top
+puts [format "PINS west pitch %.3f um from y %.3f to %.3f um" [expr {$west_pitch * $track}] $west_bottom $west_top]
+
+# Every signal port must have exactly one slot.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $placed $name]} {
+    error "port $name has no pin slot"
+  }
+  if {[llength [$bterm getBPins]] != 1 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ne "FIRM"} {
+    error "port $name has [llength [$bterm getBPins]] pins or an unfixed one"
+  }
+}
+puts "PINS placed [dict size $placed] signal pins"
 
 write_db $::env(BUILD)/3_macros.odb

@@ -6,16 +6,24 @@ VIEW_MODES := func shift
 MODE_SDC := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 VIEWS := $(BUILD)/views
 
-.PHONY: scan cts grt route extract eco final gds views clock-report loops-routed final-picture post
+.PHONY: scan cts grt route extract eco final gds views clock-report loops-routed final-picture post abstract \
+	check-lef-selftest pin-map pins-selftest
 
 post: gds views
 
 # FLOW CONSTRAINTS
-# The scan enable is left free in the flow, so that shift paths get hold repair beside the functional ones, and
-# the flow's own margins follow the mode's constraints.
-$(BUILD)/flow.sdc: $(FLOW_SDC) flow/margins.sdc
+# The flow times the ports without their driving cell. Both clock ports load the chip alike, so a driver delays
+# the two clocks equally, and on a data input it only adds hold margin, so hold is repaired for the earliest data
+# that any driver can give. The scan enable is left free in the flow, so that shift paths get hold repair beside
+# the functional ones, and the flow's own margins follow the mode's constraints.
+$(BUILD)/undriven.sdc: $(FLOW_SDC)
+	@mkdir -p $(BUILD)
+	sed '/^set_driving_cell/d' $< > $@
+	@grep -q '^set_driving_cell' $< || { echo "undriven.sdc: no set_driving_cell found in $<"; exit 1; }
+
+$(BUILD)/flow.sdc: $(BUILD)/undriven.sdc flow/margins.sdc
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' $< | cat - flow/margins.sdc > $@
-	@! cmp -s $< $@ || { echo "flow.sdc: no case analysis on scan_en found in $<"; exit 1; }
+	@grep -q '^set_case_analysis 0 \[get_ports scan_en\]' $< || { echo "flow.sdc: no case analysis on scan_en found in $<"; exit 1; }
 
 # SCAN STITCHING
 # The placed database is copied first, so that a later placement run cannot change the input mid-stage.
@@ -73,7 +81,7 @@ $(BUILD)/9_route.spef: $(STAMPS)/extract.sha
 
 # ECO
 # Repairs what the extracted routed design still misses, and reroutes only the nets that it changed.
-$(STAMPS)/eco.sha: $(BUILD)/9_route.odb $(BUILD)/9_route.spef FORCE
+$(STAMPS)/eco.sha: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(BUILD)/undriven.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/flow.sdc flow/eco.tcl $(COMMON_TCL))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
@@ -107,20 +115,53 @@ gds: $(BUILD)/final.gds
 # VIEWS
 # Each corner is written in a session of its own, because a session with several corners gives the fast view the
 # slow clock-to-output delays.
-$(BUILD)/views.sdc: $(FLOW_SDC)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl flow/mode_sdc.tcl $(MODE_SDC))
+$(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/undriven.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl flow/abstract.tcl flow/mode_sdc.tcl $(MODE_SDC))
 
 $(VIEWS)/ace.lef: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
 	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/12_sdc_$(mode).log &&) true
 	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib && test -f $(VIEWS)/ace_shift.sdc
+	scripts/check_lef.py $@ 2>&1 | tee $(LOGS)/12_check_lef.log
 
 views: $(VIEWS)/ace.lef
 	$(MAKE) -C model all BUILD=$(CURDIR)/build/model
+
+# LEF VIEW AND PIN MAP
+# The abstract depends only on the die, the pins and the supply grid, so it can be written from any database from
+# the power grid on (ABSTRACT_DB). The self-test cuts the east 2.16 um off every obstruction that reaches the east
+# edge, and the check must then fail.
+ABSTRACT_DB ?= $(BUILD)/final.odb
+ABSTRACT_LEF ?= $(BUILD)/abstract/ace.lef
+LEF_VIEW ?= $(VIEWS)/ace.lef
+
+abstract:
+	@mkdir -p $(dir $(ABSTRACT_LEF)) $(LOGS)
+	LEF_DB=$(ABSTRACT_DB) LEF_FILE=$(ABSTRACT_LEF) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+	scripts/check_lef.py $(ABSTRACT_LEF) 2>&1 | tee -a $(LOGS)/abstract.log
+
+check-lef-selftest:
+	@mkdir -p $(BUILD)/selftest $(LOGS)
+	awk '$$1 == "SIZE" { width = $$2 } $$1 == "OBS" { obs = 1 } obs && $$1 == "RECT" && $$4 == width { $$4 = sprintf("%.3f", width - 2.16) } { print }' \
+	  $(LEF_VIEW) > $(BUILD)/selftest/ace_open_east.lef
+	! scripts/check_lef.py $(BUILD)/selftest/ace_open_east.lef 2>&1 | tee $(LOGS)/check_lef_selftest.log
+	grep -q "^LEF M1 open 125.9712 um2" $(LOGS)/check_lef_selftest.log
+
+pin-map:
+	scripts/pin_map.py $(LEF_VIEW) doc/integration.rst
+
+# The pin slots must stop the macros stage when a port is left out (rst_n) or given two slots (clk).
+PIN_SELFTEST := $(BUILD)/selftest/pins
+pins-selftest: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(PIN_SELFTEST) $(LOGS)
+	ln -sf $(CURDIR)/$< $(PIN_SELFTEST)/2_floorplan.odb
+	sed 's/ {\*}\[port_bits rst_n\]$$//' flow/macros.tcl > $(PIN_SELFTEST)/missing.tcl
+	sed 's/{\*}\[port_bits clk\] - -/{*}[port_bits clk] {*}[port_bits clk] -/' flow/macros.tcl > $(PIN_SELFTEST)/twice.tcl
+	! BUILD=$(PIN_SELFTEST) $(OPENROAD) $(PIN_SELFTEST)/missing.tcl 2>&1 | tee $(LOGS)/pins_selftest.log
+	! BUILD=$(PIN_SELFTEST) $(OPENROAD) $(PIN_SELFTEST)/twice.tcl 2>&1 | tee -a $(LOGS)/pins_selftest.log
+	grep -q "port rst_n has no pin slot" $(LOGS)/pins_selftest.log
+	grep -q "port clk has two pin slots" $(LOGS)/pins_selftest.log
 
 # REPORTS ON THE ROUTED DESIGN
 # The loop report estimates wires from placement, so its copy here reads the extracted slow-corner SPEF in place

@@ -88,47 +88,108 @@ foreach inst [dict keys $domain] {
 }
 set followers [dict values $follower]
 
+# CLOCK BRANCHES
+# A flop's branch is the clock gate or port reached from its CLK pin through buffers and inverters.
+# Chains take the level gate branches first, then the lane gate branch, then the ungated clk flops.
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return [$driver getName]
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc branch_rank {branch} {
+  if {[regexp {g_level_gate\\?\[(\d+)\\?\]} $branch -> level]} {
+    return $level
+  }
+  if {[string match *u_lane_gate* $branch]} {
+    return 8
+  }
+  if {$branch eq "clk"} {
+    return 9
+  }
+  error "no chain position for the clock branch '$branch'"
+}
+
+set branch [dict create]
+foreach inst [dict keys $domain] {
+  dict set branch $inst [clock_branch [[$inst findITerm CLK] getNet]]
+}
+dict for {first second} $follower {
+  if {[dict get $branch $first] ne [dict get $branch $second]} {
+    error "synchronizer stages [$first getName] and [$second getName] are on different clock branches"
+  }
+}
+set branch_counts [dict create]
+foreach inst [dict get $flops clk] {
+  dict incr branch_counts [dict get $branch $inst]
+}
+dict for {name count} $branch_counts {
+  puts "SCAN branch $name flops $count"
+}
+
 # CHAIN MEMBERS
-# Core flops are cut into eight columns of near-equal count from west to east. Chain 0 takes every config
-# flop as well, in a segment ahead of its core flops.
+# Core flops are sorted by branch and from west to east inside a branch, then cut into chains of near-equal
+# length, so a branch boundary falls inside few chains. Chain 0 takes every config flop as well, ahead of its
+# core flops. A synchronizer pair moves as one unit and is never split by a cut.
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend sizes [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
 }
-set core_flops {}
+set units {}
 foreach inst [dict get $flops clk] {
-  lappend core_flops [list $inst [lindex [location $inst] 0]]
+  if {$inst in $followers} {
+    continue
+  }
+  set unit [list $inst]
+  if {[dict exists $follower $inst]} {
+    lappend unit [dict get $follower $inst]
+  }
+  lappend units [list $unit [branch_rank [dict get $branch $inst]] [lindex [location $inst] 0]]
 }
-set core_flops [lmap entry [lsort -integer -index 1 $core_flops] {lindex $entry 0}]
+set units [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $units]] {lindex $entry 0}]
+
 set members [dict create]
-set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set count [lindex $sizes $chain]
   if {$chain == 0} {
     set count [expr {$count - [llength [dict get $flops cfg_clk]]}]
   }
-  dict set members $chain [lrange $core_flops $start [expr {$start + $count - 1}]]
-  incr start $count
+  set list {}
+  while {[llength $list] < $count && [llength $units] > 0} {
+    set index 0
+    if {[llength [lindex $units 0]] > $count - [llength $list]} {
+      set index [lsearch -exact [lmap unit $units {llength $unit}] 1]
+      if {$index < 0} {
+        error "chain $chain cannot be filled to $count flops without splitting a synchronizer pair"
+      }
+    }
+    lappend list {*}[lindex $units $index]
+    set units [lreplace $units $index $index]
+  }
+  dict set members $chain $list
 }
-
-# A second stage that fell into another column moves to the chain of its first stage.
-dict for {first second} $follower {
-  if {[dict get $domain $first] ne "clk"} {
-    continue
-  }
-  dict for {chain list} $members {
-    if {[lsearch -exact $list $first] >= 0} {
-      set home $chain
-    }
-    if {[set index [lsearch -exact $list $second]] >= 0} {
-      set away $chain
-      set away_index $index
-    }
-  }
-  if {$home != $away} {
-    dict set members $away [lreplace [dict get $members $away] $away_index $away_index]
-    dict lappend members $home $second
-  }
+if {[llength $units]} {
+  error "[llength $units] core flops are left over after the chains were filled"
 }
 
 # NEAREST-NEIGHBOUR ORDER
@@ -191,39 +252,61 @@ if {$gate_master eq "NULL" || $scan_enable eq "NULL"} {
   error "no AND2x2_ASAP7_75t_L master or no scan_en net for the scan output gates"
 }
 set table [open $::env(BUILD)/scan_chains.txt w]
-puts $table "# chain position instance clock"
+puts $table "# chain position instance branch"
+set latch_branch [dict create]
 set summary {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [$block findNet "scan_in\[$chain\]"]
   set from [port_location "scan_in\[$chain\]"]
-  set elements {}
+  set segments {}
   if {$chain == 0} {
     set config [order [dict get $flops cfg_clk] $from $followers $follower]
-    set core [order [dict get $members 0] [location [lindex $config end]] $followers $follower]
+    lappend segments $config
+    set from [location [lindex $config end]]
+  }
+  set by_rank [dict create]
+  foreach inst [dict get $members $chain] {
+    dict lappend by_rank [branch_rank [dict get $branch $inst]] $inst
+  }
+  foreach rank [lsort -integer [dict keys $by_rank]] {
+    set segment [order [dict get $by_rank $rank] $from $followers $follower]
+    lappend segments $segment
+    set from [location [lindex $segment end]]
+  }
 
-    # Lock-up latch between the config segment and the core segment. It is open while cfg_clk is low, so the
-    # last config flop's data reaches the first core flop half a cycle late and the two trees may skew freely.
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_0]
-    lassign [location [lindex $core 0]] x y
+  # LOCK-UP LATCHES
+  # DLLx1 is transparent while CLK is low (enable !CLK in the Liberty). Its CLK takes the clock net of the last
+  # flop of the branch that launches, so the latch opens on that clock's falling edge and closes on the next
+  # rising edge. The next branch then samples data that changed half a cycle after the launch, and a skew
+  # between the two branches below half a period costs no hold margin.
+  set elements [lindex $segments 0]
+  set crossing 0
+  foreach segment [lrange $segments 1 end] {
+    set launch [lindex $elements end]
+    set name [expr {$chain == 0 && $crossing == 0 ? "scan_lockup_0" : "scan_lockup_${chain}_$crossing"}]
+    set latch [odb::dbInst_create $block $latch_master $name]
+    lassign [location [lindex $segment 0]] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect [$block findNet cfg_clk]
-    set elements [concat $config [list $latch] $core]
-  } else {
-    set elements [order [dict get $members $chain] $from $followers $follower]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    dict set latch_branch $latch [dict get $branch $launch]
+    lappend elements $latch {*}$segment
+    incr crossing
   }
 
   set position 0
   set flop_count 0
+  set latch_count 0
   foreach inst $elements {
     if {[$inst getMaster] eq $latch_master} {
       feed $inst D $net
       set net [output_net $inst Q scan_chain${chain}_$position]
-      set clock cfg_clk
+      set clock [dict get $latch_branch $inst]
+      incr latch_count
     } else {
       feed $inst SI $net
       set net [output_net $inst QN scan_chain${chain}_$position]
-      set clock [dict get $domain $inst]
+      set clock [dict get $branch $inst]
       incr flop_count
     }
     puts $table [format "%d %d %s %s" $chain $position [$inst getName] $clock]
@@ -255,7 +338,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $port connect $out
 
   set inverted [expr {$flop_count % 2 ? "inverted" : "true"}]
-  lappend summary [format "SCAN chain %d flops %d length %d scan_out %s" $chain $flop_count $position $inverted]
+  lappend summary [format "SCAN chain %d flops %d latches %d length %d scan_out %s" $chain $flop_count $latch_count \
+    $position $inverted]
 }
 close $table
 foreach line $summary {

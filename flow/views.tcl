@@ -29,10 +29,11 @@ write_spef $views/ace_$corner.spef
 
 # CONSTRAINTS
 # The view's SDC has no set_driving_cell, because write_timing_model would count the clock port's driver into
-# every arc.
+# every arc. The SPEF is read first, because the port budgets count from the mean clock arrival as the SDC finds
+# it, and without wires that mean came out 7 ps early at FF.
 set ::clock_tree_built 1
-read_sdc $::env(BUILD)/views.sdc
 read_spef $views/ace_$corner.spef
+read_sdc $::env(BUILD)/undriven.sdc
 
 # TIMING
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
@@ -45,6 +46,7 @@ report_check_types -max_slew -max_capacitance -violators
 # VIEWS
 write_timing_model -library_name ace_$corner -cell_name ace $views/ace_$corner.lib
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views/ace.lef
+  set lef_file $views/ace.lef
+  source flow/abstract.tcl
   write_verilog $views/ace.v
 }

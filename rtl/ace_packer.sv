@@ -291,12 +291,24 @@ module ace_packer (
   // CHECKS
   // A flush in W2 meets only the next block's first byte in W1, which never
   // releases, and a carry out of the partial byte always finds a full cache.
+  // The flops can start at any value and rst reaches the lane a few edges
+  // after rst_n, so nothing is checked before the first rst.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (~rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen & ~rst) begin
       assert (~advance | ~(flush_q & release_valid));
       assert (~advance | ~carry_release | cache_valid_q);
       assert (count_next <= 3'(DEPTH));
     end
   end
+`endif
 
 endmodule

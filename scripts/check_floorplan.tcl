@@ -371,17 +371,19 @@ proc driven_by_scan_en {net} {
 }
 
 # The next chain elements behind a net: scan inputs and scan outputs, through buffers, inverters and lock-up latches,
-# and through the AND gate in front of a scan_out port when its other input comes from scan_en.
+# and through the AND gate in front of a scan_out port when its other input comes from scan_en. Each comes with
+# the latches passed on the way.
 proc chain_sinks {net} {
   set found {}
-  set waiting [list $net]
+  set waiting [list [list $net {}]]
   set visited {}
   while {[llength $waiting]} {
-    set waiting [lassign $waiting current]
+    set waiting [lassign $waiting entry]
+    lassign $entry current latches
     if {[dict exists $visited $current]} continue
     dict set visited $current 1
     foreach bterm [$current getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $latches] }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -389,22 +391,51 @@ proc chain_sinks {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
-        lappend found [list inst $inst]
+        lappend found [list inst $inst $latches]
       } elseif {[regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}} {
+        set passed [expr {[string match DLL* $master] ? [concat $latches [list $inst]] : $latches}]
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend waiting [list [$out getNet] $passed] }
         }
       } elseif {[string match AND2x* $master] && $pin in {A B}
                 && [driven_by_scan_en [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
         set out [$inst findITerm Y]
-        if {[$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
+        if {[$out getNet] ne "NULL"} { lappend waiting [list [$out getNet] $latches] }
       }
     }
   }
   return $found
 }
 
+# CLOCK BRANCHES
+# A clock pin belongs to the clock gate or port that its net reaches through buffers and inverters.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  return "nothing"
+}
+
+proc branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $::branches $net]} { dict set ::branches $net [clock_branch $inst] }
+  return [dict get $::branches $net]
+}
+
 set tied {}
+set branches {}
 set stitched 0
 foreach inst $scan_cells {
   if {![is_tied [[$inst findITerm SI] getNet]]} { incr stitched }
@@ -419,6 +450,9 @@ if {!$stitched} {
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
     set length 0
+    set crossings 0
+    set latch_count 0
+    set previous ""
     set next [chain_sinks [$bterm getNet]]
     while {1} {
       if {[llength $next] != 1} {
@@ -426,7 +460,8 @@ if {!$stitched} {
         incr chain_faults
         break
       }
-      lassign [lindex $next 0] kind element
+      lassign [lindex $next 0] kind element latches
+      incr latch_count [llength $latches]
       if {$kind eq "port"} {
         if {![string match scan_out* [$element getName]]} {
           fail chains "the chain from [$bterm getName] ends at port [$element getName]"
@@ -439,12 +474,27 @@ if {!$stitched} {
         incr chain_faults
         break
       }
+
+      # A change of clock gate or port between neighbours needs a lock-up latch on the launching branch.
+      if {$previous ne "" && [branch_of $previous] ne [branch_of $element]} {
+        incr crossings
+        if {![llength $latches]} {
+          fail chains "the chain from [$bterm getName] passes from [$previous getName] ([branch_of $previous]) to\
+            [$element getName] ([branch_of $element]) with no lock-up latch"
+          incr chain_faults
+        } elseif {[branch_of [lindex $latches 0]] ne [branch_of $previous]} {
+          fail chains "lock-up latch [[lindex $latches 0] getName] is clocked from [branch_of [lindex $latches 0]],\
+            the launching flop [$previous getName] from [branch_of $previous]"
+          incr chain_faults
+        }
+      }
       dict set on_chain $element [$bterm getName]
+      set previous $element
       incr length
       set next [chain_sinks [[$element findITerm QN] getNet]]
     }
     if {$length} { incr chains }
-    puts "chain [$bterm getName]: $length flops"
+    puts "chain [$bterm getName]: $length flops, $crossings clock branch crossings, $latch_count lock-up latches"
   }
   set missing [expr {[llength $scan_cells] - [dict size $on_chain]}]
   if {$chains != $chain_count} {
@@ -452,7 +502,7 @@ if {!$stitched} {
   } elseif {$missing} {
     fail chains "$missing scan flops are on no chain"
   } elseif {!$chain_faults} {
-    pass chains "$chains chains hold all [llength $scan_cells] scan flops"
+    pass chains "$chains chains hold all [llength $scan_cells] scan flops, every clock branch crossing has a lock-up latch"
   }
 }
 

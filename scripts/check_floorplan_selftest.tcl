@@ -1,15 +1,17 @@
-# The floorplan check must pass on the placed database and fail on two damaged copies of it.
+# The floorplan check must pass on the placed and the stitched database and fail on three damaged copies.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
 
 set placed_db [setting PLACED_DB build/ace/5_1_global_place.odb]
+set scan_db [setting SCAN_DB ""]
 set work [setting SELFTEST_DIR build/ace/selftest]
 file mkdir $work
 
-proc run_check {database} {
+proc run_check {database {stitched 0}} {
   set ::env(PLACED_DB) $database
+  set ::env(SCAN_STITCHED) $stitched
   set failed [catch { exec openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl 2>@1 } output]
   return [list $failed $output]
 }
@@ -74,6 +76,84 @@ regsub -all {[][\\.*+?(){}^$|]} [$macro getName] {\\&} quoted
 set passed 1
 set passed [expr {[expect rotated_macro [run_check $work/rotated.odb] "^FAIL orientation: $quoted is placed $turned"] && $passed}]
 set passed [expr {[expect moved_pin [run_check $work/pin_moved.odb] {^FAIL pins: s_axis_tvalid is on west}] && $passed}]
+
+# LOCK-UP LATCHES
+# On two copies of the stitched database one latch between clock gate branches is bypassed, or moved to clk.
+proc gated_latch {block} {
+  foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $inst }
+        if {[$driver findITerm A] ne "NULL"} { set next [[$driver findITerm A] getNet] }
+      }
+      set net $next
+    }
+  }
+  return ""
+}
+
+proc damaged_scan_copy {scan_db output edit} {
+  set scan [odb::dbDatabase_create]
+  odb::read_db $scan $scan_db
+  set block [[$scan getChip] getBlock]
+  set latch [gated_latch $block]
+  if {$latch eq ""} {
+    odb::dbDatabase_destroy $scan
+    return ""
+  }
+  if {$edit eq "bypass"} {
+    set data [[$latch findITerm D] getNet]
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $data
+      }
+    }
+  } else {
+    set clock [$latch findITerm CLK]
+    $clock disconnect
+    $clock connect [$block findNet clk]
+  }
+  set name [$latch getName]
+  odb::write_db $scan $output
+  odb::dbDatabase_destroy $scan
+  return $name
+}
+
+# The latch cases need a stitched database, which a build through global placement does not have.
+if {$scan_db eq ""} {
+  puts "SELFTEST NOT RUN lock-up latches: no stitched database was given (SCAN_DB)"
+} elseif {![file exists $scan_db]} {
+  puts "SELFTEST FAIL lock-up latches: the stitched database $scan_db does not exist"
+  set passed 0
+} else {
+  lassign [run_check $scan_db 1] failed stitched
+  if {$failed} {
+    puts $stitched
+    puts "SELFTEST FAIL stitched: the check fails on the unchanged stitched database $scan_db"
+    set passed 0
+  } else {
+    puts "SELFTEST PASS stitched: the unchanged stitched database passes"
+    foreach {label edit pattern} {
+      bypassed_latch bypass {^FAIL chains: .* with no lock-up latch}
+      latch_on_clk clock {^FAIL chains: lock-up latch .* is clocked from clk,}
+    } {
+      set latch [damaged_scan_copy $scan_db $work/$label.odb $edit]
+      if {$latch eq ""} {
+        puts "SELFTEST FAIL $label: $scan_db holds no lock-up latch on a gated clock"
+        set passed 0
+        continue
+      }
+      puts "SELFTEST $label: $latch changed ($edit)"
+      set passed [expr {[expect $label [run_check $work/$label.odb 1] $pattern] && $passed}]
+    }
+  }
+}
 
 if {!$passed} {
   puts "FLOORPLAN SELFTEST FAILED"

@@ -101,14 +101,15 @@ case "${1:-}" in
   "") usage ;;
 
   # SELF TEST
-  # Three copies of the netlist, each with a broken chain or output gate, must all fail the check.
+  # Five copies of the netlist, each with a broken chain, output gate or lock-up latch, must all fail the check.
   --selftest)
     [ $# -eq 2 ] || usage
     netlist=$2
     [ -f "$netlist" ] || { fail "netlist: $netlist does not exist"; finish; }
     make_cell_models || { fail "kit: no usable cell models in $kit"; finish; }
-    for mode in tie swap enable; do
+    for mode in tie swap enable latch latch_clock; do
       dir=$work/selftest_$mode
+      rm -f "$dir/report.log"
       mkdir -p "$dir"
       if ! python3 $tracer break $mode "$netlist" "$dir/broken.v" "$models"/*.v tb/macros/*.v > "$dir/break.log" 2>&1; then
         cat "$dir/break.log"
@@ -118,7 +119,7 @@ case "${1:-}" in
       (check "$dir/broken.v" "$dir/run" > "$dir/report.log" 2>&1; echo "$passed passed, $failed failed" >> "$dir/report.log") &
     done
     wait
-    for mode in tie swap enable; do
+    for mode in tie swap enable latch latch_clock; do
       dir=$work/selftest_$mode
       [ -f "$dir/report.log" ] || continue
       echo "selftest $mode: $(cat "$dir/break.log")"
@@ -128,6 +129,8 @@ case "${1:-}" in
         tie) expected='^FAIL (trace|shift) chain' ;;
         swap) expected='^FAIL (coverage|trace chain|shift chain)' ;;
         enable) expected='^FAIL trace chain .*output gate' ;;
+        latch) expected='^FAIL trace chain .*has no lock-up latch' ;;
+        latch_clock) expected='^FAIL trace chain .*is clocked from clk, not from' ;;
       esac
       if grep -Eq "$expected" "$dir/report.log"; then
         pass "selftest $mode: the check fails on the broken copy ($failures failures)"

@@ -422,6 +422,9 @@ def prepare(arguments):
     placed = {}
     for index in range(8):
         elements, problem = tracer.chain(index)
+        if problem:
+            # A broken chain is traced from scan_out only, so its part is put in shift order for the crossings.
+            elements.reverse()
         flops = [element for element in elements if element["kind"] == "scan_flop"]
         latches = [element for element in elements if element["kind"] == "latch"]
         problems = [problem] if problem else []
@@ -434,13 +437,26 @@ def prepare(arguments):
                 problems.append("the clock of %s comes from %s" % (element["name"], element["clock_problem"]))
             if element.get("enable_problem"):
                 problems.append("%s: %s" % (element["name"], element["enable_problem"]))
-        changes = 0
+        crossings = []
         bridged = 0
         for first, second in zip(flops, flops[1:]):
-            if first["clock"] != second["clock"]:
-                changes += 1
-                between = elements[elements.index(first) + 1:elements.index(second)]
-                bridged += any(element["kind"] == "latch" for element in between)
+            if first["clock"] == second["clock"]:
+                continue
+            between = elements[elements.index(first) + 1:elements.index(second)]
+            latched = [element for element in between if element["kind"] == "latch"]
+            crossing = "%s -> %s" % (first["clock"], second["clock"])
+            crossings.append(crossing)
+            bridged += bool(latched)
+            if not latched:
+                problems.append("crossing %d from %s (%s) to %s (%s) has no lock-up latch" % (
+                    len(crossings), first["name"], first["clock"], second["name"], second["clock"]))
+            elif len(latched) > 1 or latched[0]["clock"] != first["clock"] or latched[0]["clock_inverted"]:
+                # The latch must open on the falling edge of the launching branch, else it can pass the new
+                # value within the same cycle.
+                problems.append("the lock-up latch %s between %s and %s is clocked from %s%s, not from %s" % (
+                    latched[0]["name"], first["name"], second["name"],
+                    "inverted " if latched[0]["clock_inverted"] else "", latched[0]["clock"], first["clock"]))
+        changes = len(crossings)
         chain = {
             "index": index,
             "flops": len(flops),
@@ -449,6 +465,7 @@ def prepare(arguments):
             "inverters": sum(1 for element in elements if element["kind"] == "inverter"),
             "clock_changes": changes,
             "bridged": bridged,
+            "crossings": crossings,
             "inverted": sum(1 for element in elements if element["kind"] in INVERTING) % 2,
             "latency": latency(elements) if not problem else None,
             "problems": problems,
@@ -459,9 +476,11 @@ def prepare(arguments):
             print("FAIL trace chain %d: %s" % (index, "; ".join(problems[:5])))
         else:
             print("PASS trace chain %d: %d scan flops, %d lock-up latches, %d buffers, %d inverters, "
-                  "%d clock tree changes (%d with a latch), shift latency %d cycles, scan_out %s" % (
+                  "%d clock branch crossings (%d with a latch), shift latency %d cycles, scan_out %s" % (
                       index, chain["flops"], chain["latches"], chain["buffers"], chain["inverters"], changes,
                       bridged, chain["latency"], "inverted" if chain["inverted"] else "true"))
+        for crossing in crossings:
+            print("  chain %d crossing %s" % (index, crossing))
 
     # COVERAGE
     flops = [name for name, instance in netlist.instances.items() if instance["kind"] in ("scan_flop", "flop")]
@@ -526,8 +545,8 @@ def compare(arguments):
         checked = cycles - delay
         walking = max(0, min(phase, cycles - delay))
         if errors == 0:
-            print("PASS shift chain %d: %d flops, pattern at scan_out after %d cycles%s, %d walking and %d "
-                  "pseudo-random bits compared" % (index, chain["flops"], delay,
+            print("PASS shift chain %d: %d flops and %d lock-up latches, pattern at scan_out after %d cycles%s, "
+                  "%d walking and %d pseudo-random bits compared" % (index, chain["flops"], chain["latches"], delay,
                                                   ", inverted" if chain["inverted"] else "", walking,
                                                   checked - walking))
         else:
@@ -547,13 +566,32 @@ def breakage(arguments):
     for index in range(8):
         elements, problem = tracer.chain(index)
         flops = [element["name"] for element in elements if element["kind"] == "scan_flop"]
-        if problem is None and len(flops) >= 4:
+        if arguments.mode in ("latch", "latch_clock"):
+            # Only a latch on a clock gate branch is broken, so the damaged crossing lies between two gate branches.
+            latches = [position for position, element in enumerate(elements) if element["kind"] == "latch"
+                       and 0 < position < len(elements) - 1
+                       and (tracer.clock(element["name"])[3] or "") not in ("clk", "cfg_clk")]
+            if problem is None and latches:
+                break
+        elif problem is None and len(flops) >= 4:
             break
     else:
-        raise SystemExit("selftest: no complete chain with four flops to break")
+        raise SystemExit("selftest: no complete chain to break in mode %s" % arguments.mode)
     middle = len(flops) // 2
     edits = []
-    if arguments.mode == "enable":
+    if arguments.mode == "latch":
+        position = latches[0]
+        latch = elements[position]["name"]
+        after = elements[position + 1]
+        pin = {"scan_flop": "SI", "latch": "D"}.get(after["kind"], "A")
+        data = netlist.instances[latch]["spans"]["D"]
+        edits.append((netlist.instances[after["name"]]["spans"][pin], netlist.text[data[0]:data[1]]))
+        note = "lock-up latch %s (chain %d) bypassed, %s/%s takes its D net" % (latch, index, after["name"], pin)
+    elif arguments.mode == "latch_clock":
+        latch = elements[latches[0]]["name"]
+        edits.append((netlist.instances[latch]["spans"]["CLK"], "clk"))
+        note = "lock-up latch %s (chain %d) clocked from the clk port" % (latch, index)
+    elif arguments.mode == "enable":
         gates = [element["name"] for element in elements if element["kind"] == "output_gate"]
         if not gates:
             raise SystemExit("selftest: chain %d has no output gate to break" % index)
@@ -589,7 +627,7 @@ def main():
     command = commands.add_parser("compare")
     command.add_argument("work")
     command = commands.add_parser("break")
-    command.add_argument("mode", choices=("tie", "swap", "enable"))
+    command.add_argument("mode", choices=("tie", "swap", "enable", "latch", "latch_clock"))
     command.add_argument("netlist")
     command.add_argument("output")
     command.add_argument("models", nargs="+")

@@ -34,6 +34,17 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Random initial values in every flop and memory word, as in the project's own random-start runs.
+[[extra_bench]]
+top = "ace_tb"
+files = ["tb/ace_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+verilator+rand+reset+2 +verilator+seed+1 +test=ctrl_order", "+verilator+rand+reset+2 +verilator+seed+2 +test=ctrl_order"]
+
+[[rebuilt]]
+committed = "views/ace.lef"
+built = "build/ace/views/ace.lef"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -65,8 +76,8 @@ reason = "the registers use WDATA bits 8, 5:4 and 1:0 with their strobes; other 
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0"]
-reason = "lock-up latch of scan chain 0, where the chain passes from the cfg_clk flops to the clk flops"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one wherever a chain passes from one clock branch to another (cfg_clk to clk, or between the clock gate branches of clk), each open while its launching branch's clock is low"
 
 # Feed points on the M7 straps where the chip's M8 straps cross them (VDD at y = 10 + 20k um, VSS at y = 20k um).
 [power]

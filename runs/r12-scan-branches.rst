@@ -141,6 +141,13 @@ Open points
   hold with the functional constraints, under which these paths pass at the clock tree stage. The scan input path
   ``scan_in[7]`` to the first flop of chain 7 (-2.5 ps at FF at the clock tree stage) is repaired at global route.
   Whether the port paths pass sign-off in shift mode is not known until the build is routed and the ECO stage run.
+- Later, on the global route database of run r15, the cause of the shift-mode figures above was found in the
+  session itself. With ``scan_en`` held at 1 by the shift constraints, OpenSTA passes no rising edge through the ICG
+  cells (the CLK pin of ``u_lane0/u_level3/range_q[0]`` has no rising arrival in shift mode and 356.9 ps in func
+  mode). The session therefore timed only the ungated flops and took their mean arrival, 12.4 ps earlier at FF, as
+  the reference of the port budgets. The same path (``s_axis_tdata[5]`` to ``u_input/skid_data_q[5]``) reads +6.8 ps
+  in func mode and -5.6 ps in shift mode for that reason alone. The shift-mode rows of the table carry the same
+  error. Sign-off times the gated flops in shift mode, and its figures decide.
 - The scan stage setup WNS with ideal clocks fell from +47.0 to +33.3 ps. The limiting path was not examined.
 - Routing, extraction, the ECO stage, sign-off and the final netlist checks were not run with the new chains, so the
   routed hold of the crossings and the sign-off figures are not known.

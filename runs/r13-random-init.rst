@@ -92,9 +92,11 @@ the stall request tied to 0, and passes only when every run of each stops on a p
 
 ``make lanes`` with the changed packer passed both lane tests (one lane 8 of 8, two lanes 12 of 12).
 
-The same two runs were also tried as an ``[[extra_bench]]`` entry, in a configuration that includes
-``signoff/ace.toml`` and was kept out of the repository. The sign-off tool runs such a bench in the coverage and
-mutant checks but not in the bench check, and does not count it at a release. Both checks passed with it.
+The same two runs were first tried as an ``[[extra_bench]]`` entry, in a scratch configuration that includes
+``signoff/ace.toml``. The sign-off tool runs such a bench in the coverage and mutant checks but not in the bench
+check, and does not count it at a release. Both checks passed with it, and the entry was then added to
+``signoff/ace.toml``, so every sign-off and CI run starts those two runs from random values. ``make signoff`` runs
+``make random-init`` among the project's own checks.
 
 Check times
 -----------
@@ -130,10 +132,10 @@ of the second bench, which was not timed on its own. The simulation time of the 
 Not run
 -------
 
-- The random-start runs are not part of the sign-off bench check. Adding them there needs two bench plusargs entries
-  to be given up, or an ``[[extra_bench]]`` entry in ``signoff/ace.toml``, which then counts for coverage and mutants
-  only.
-- ``make ci`` does not call ``make random-init``.
+- The random-start runs are not part of the sign-off bench check, which takes twelve runs at most. The
+  ``[[extra_bench]]`` entry puts two of them into coverage and mutants, and ``make random-init`` runs all twelve tests
+  from random values in ``make signoff``.
+- ``make ci`` does not call ``make random-init``. It reaches the two extra-bench runs through coverage and mutants.
 - Gate-level simulation, the full sign-off run and the flow after synthesis were not run. The synthesized netlist is
   unchanged, so the layout of run r10 still stands for this RTL.
 - ``scripts/xprop.sh`` (Icarus) was not run on the changed packer.

@@ -118,8 +118,10 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - At most 20 ps in every mode, applied as inter-clock uncertainty. A lock-up latch is placed where a chain
        changes clock tree.
      - sign-off timing of the first routed pass (run r3), and the scan stage
-     - The inter-clock uncertainty is in both modes' SDC. Chain 0 carries one lock-up latch where it passes from the
-       cfg_clk flops to the clk flops. Hold at FF still misses by 9.4 ps on the status read paths (open).
+     - The inter-clock uncertainty is in both modes' SDC. The chains are ordered by clock branch and carry a lock-up
+       latch at each of their ten changes of clock or gate branch (run r16). Sign-off hold passes in both modes
+       (+4.9 ps at FF). Open: the clock tree stage moved one latch onto a copy of its gate, which the chain tracer
+       and the floorplan check fail.
    * - c
      - Each release of pending 0xFF bytes stalled the lane for the run length. On random data these stalls exceed
        the 0.01% throughput margin.

@@ -7,7 +7,7 @@ MODE_SDC := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 VIEWS := $(BUILD)/views
 
 .PHONY: scan cts grt route extract eco final gds views clock-report loops-routed final-picture post abstract \
-	check-lef-selftest pin-map pins-selftest
+	check-lef-selftest pin-map pins-selftest driver-range
 
 post: gds views
 
@@ -175,6 +175,11 @@ loops-routed: $(BUILD)/final.odb $(VIEWS)/ace.lef $(BUILD)/loop_report_routed.tc
 	LOOP_DB=$< LOOP_SDC=$(FLOW_SDC) LOOP_SPEF=$(VIEWS)/ace_slow.spef \
 	  $(OPENROAD) $(BUILD)/loop_report_routed.tcl 2>&1 | tee $(LOGS)/loops_routed.log
 	@grep -q "^LOOP lanes" $(LOGS)/loops_routed.log
+
+# Worst hold of the final design for a range of the chip's driving cells, one session per choice and corner.
+DRIVER_JOBS ?= 7
+driver-range: $(BUILD)/final.odb $(VIEWS)/ace.lef
+	scripts/driver_range.sh $(BUILD) $(BUILD)/driver_range $(DRIVER_JOBS) 2>&1 | tee $(LOGS)/driver_range.log
 
 final-picture: $(BUILD)/final.def
 	klayout -zz -rd layout_file=$< -rd image=$(BUILD)/final.png -r flow/picture.py

@@ -54,3 +54,12 @@ Notes
 - The views time func mode only. Shift mode is checked by sign-off with the driver.
 - The trial through global route with the new pins and clock ports (old scan order) gave 798 hold buffers at the
   tree stage against 888 in r10, setup +33.3 ps and hold +2.4 ps at global route against +31.0 and -2.5 ps.
+
+Result on release 1.1
+---------------------
+
+Run r16 built these fixes from a clean clone. Its view sessions, written without a driver, report worst hold
++17.5 ps at SS, +11.3 ps at TT and +4.5 ps at FF, and sign-off with the driver +18.0, +11.3 and +4.9 ps.
+``scripts/view_slack.sh`` passed on the three view logs. ``make driver-range`` on r16 kept worst hold between +4.5
+and +4.9 ps at FF for no driver, for BUFx2 to BUFx24 on every input, and for one clock port driven by BUFx24 with
+the other by BUFx2 (``runs/r16-release-1.1.rst``, section Driver range).

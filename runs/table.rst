@@ -2,7 +2,7 @@ Run table
 =========
 
 Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` on the layout of run r10 (identical to r9's) and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+``signoff run signoff/ace.toml --record`` in run r16 (release 1.1) and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -148,3 +148,63 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,621 (cells), 6,472 (incl. macros)
      - r09-clean-rebuild
+   * - r11, fixed pin map, from the macros stage
+     - 6af0c1d (before commit)
+     - placement and LEF view
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11-pin-map
+   * - r12, scan chains in clock branch order with lock-up latches, on r10's placement
+     - 6af0c1d (before commit)
+     - global route
+     - +33.3 (scan stage, ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12-scan-branches
+   * - r13, packer assertion after reset, random-start bench runs
+     - 6af0c1d (before commit)
+     - bench and ``signoff --only`` bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13-random-init
+   * - r14, hold without the port driver, sessions on r10's final database
+     - b8707d9 (database of r10)
+     - timing sessions only
+     - 
+     - 
+     - -2.5 (FF, views of r10)
+     - 
+     - 
+     - 
+     - r14-hold-without-driver
+   * - r15, clean ``make signoff``, cut off in sign-off by a machine stop
+     - 6af0c1d
+     - sign-off started; log and verdict lost
+     - +37.2 (ECO session)
+     - 0
+     - +3.0 (FF, ECO session)
+     - 0
+     - 0
+     - 
+     - r16-release-1.1
+   * - r16, release 1.1, clean ``make signoff`` and ``--release``
+     - aea7ab7
+     - GDS, views, full sign-off (SIGNOFF PASS) and own checks (one cause fails)
+     - +37.2
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,601 (cells)
+     - r16-release-1.1

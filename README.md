@@ -9,42 +9,69 @@ built with one lane (`LANES` = 1); two lanes remain a legal build.
 
 ![routed layout](doc/route.png)
 
-The picture is the routed design of run r10 (`runs/r09-clean-rebuild.rst`), drawn by `flow/picture.py` with
+The picture is the routed design of run r16 (`runs/r16-release-1.1.rst`), drawn by `flow/picture.py` with
 the cells coloured by unit in the order of the data flow: input stage (brown) under the stream input pins, feed and
 lane control (gold), level 0-3 coders (blue), level 4-7 coders (cyan) beside their register files (dark grey), the
 eight packers (green) and staging buffers (light green), the lane merge (red), the output merge (orange) over the
 stream output pins, configuration registers and reset synchronizers (purple) at the west edge, clock tree (black)
 and fill (pale grey).
 
+## Releases
+
+| Release | Commit | Signed off by | Verdict |
+| --- | --- | --- | --- |
+| 1.1 | aea7ab7 | run r16 (`runs/r16-release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, then `signoff run signoff/ace.toml --release` | SIGNOFF PASS (29 checks), release SIGNOFF PASS (30 checks, the record among them); own checks: the chain tracer and floorplan check fail on one cause, listed in `signoff/pending` |
+| 1.0 | b8707d9 | run r10 (`runs/r09-clean-rebuild.rst`): the same command on a clean clone | SIGNOFF PASS, release SIGNOFF PASS, every own check passes |
+
+Changes from 1.0 to 1.1, and why:
+
+- Fixed pin map (`runs/r11-pin-map.rst`). The pin placer ordered each edge's bits for wire length and moved pins
+  from build to build. Every signal pin now has a slot computed from its interface and bit index; the streams cross
+  the north and south windows in bit order at a pitch of 10 M5 tracks, the west edge holds scan, the AXI4-Lite
+  channels in channel order and the clock pair with its resets. The LEF view is committed as the contract with the
+  chip (`views/ace.lef`), and sign-off fails when a build writes another.
+- The LEF obstructions cover the whole die on M1 to M7 apart from the pins' own shapes; in 1.0 the east 2.16 um
+  were open. `scripts/check_lef.py` reads the LEF back.
+- Hold without the port driver (`runs/r14-hold-without-driver.rst`). The timing views of 1.0 showed -2.5 ps of hold
+  at FF without the clock ports' driving cell. The view sessions now read the wires before the constraints, both
+  clock ports drive the same BUFx12f port buffer, and the flow repairs hold without any driver.
+- Scan chains in clock branch order with a lock-up latch at each crossing between gate branches
+  (`runs/r12-scan-branches.rst`). In 1.0 the chains changed branch 256 times with one latch, and the clock tree
+  stage needed 888 hold buffers.
+- The packer's assertion holds only once the core reset has been seen, and the bench starts two runs from random
+  register values (`runs/r13-random-init.rst`). In 1.0 the assertion fired at the first clock edge before reset. The
+  synthesized netlist is unchanged.
+
 ## Targets and results
 
-Figures come from run r10 (`runs/r09-clean-rebuild.rst`): `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit b8707d9 with an empty build folder, from synthesis through the ECO stage, GDS and views to sign-off and the
-project's own checks, in one run of 2 h 22 min at 8 threads that ended with exit status 0. `signoff run
-signoff/ace.toml` gives SIGNOFF PASS (28 checks passed, none failed), `signoff run --release` on the same build gives
-SIGNOFF PASS with 29, and every one of the project's own checks passes. All eight decision loops close with positive
-slack. Run r9, the same command on commit 3df7c8c, built a byte-identical final DEF and netlist with the same sign-off
-figures; there only the floorplan check's chain trace failed, because it did not yet pass the new scan output gates.
+Figures of release 1.1 come from run r16 on commit aea7ab7 (`runs/r16-release-1.1.rst`); the 1.0 column is run r10 on
+commit b8707d9 (`runs/r09-clean-rebuild.rst`). Run r16 ran `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone with an empty build folder at 8 threads, from synthesis through the ECO stage, GDS and views to
+sign-off and the project's own checks, in 85 min 47 s. `signoff run signoff/ace.toml` gives SIGNOFF PASS (29 checks
+passed, none failed). Of the own checks, the floorplan check, its self-test's clean case and the scan chain tracer
+fail on one cause (Open), so `make signoff` ended with exit status 2; every other own check passes. Run r10 gave
+SIGNOFF PASS, release SIGNOFF PASS and every own check passing.
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +13.5 ps at SS; +187.8 ps at TT; shift mode +1,599 ps | r10, sign-off slack |
-| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.3 ps at FF, +8.3 ps at TT, +13.4 ps at SS, both modes | r10, sign-off slack |
-| Decision loops | non-negative setup slack at SS, no exception | +0.041 ns (level 5) to +0.256 ns (level 0), all eight | r10, `make loops-routed` |
-| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane; 1,803 MB/s with two lanes | r10, bench workload; `tests/lanes2/run.sh` |
-| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,977 placed, 40,843 at synthesis, `LANES` = 1 | r10, sign-off |
-| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | r10, sign-off goals, `check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 0.35% | r10, `make vt-share` |
-| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | r10, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.64% (18.5 mV) at 43.9 mW | r10, sign-off ir |
-| DRC and LVS | clean | 0 violations in the 36 of 138 windows that sign-off's deck ran on (its sample), markers only in the 14 rules a stock block breaks too; LVS clean (metal and vias traced to cell pins, the register files as black boxes) | r10, sign-off drc, lvs |
-| Clock slew | at most 60 ps at TT | 37.0 ps | r10, sign-off clocks |
-| Signal slew and load | Liberty's limits | met, worst 318.9 ps at SS against 320 ps | r10, sign-off electrical |
-| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24 | r10, sign-off bench, gatesim |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | r10, sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | r10, sign-off coverage |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 17 passed, 0 failed | r10, `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 17 passed, 0 failed | r10, `make xprop`, `scripts/xprop.sh` |
+| Target | Specification | 1.1, run r16 | 1.0, run r10 | Source |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +37.2 ps at SS; +238.2 ps at TT; shift mode +1,611 ps | +13.5 ps at SS; +187.8 ps at TT; shift +1,599 ps | sign-off slack |
+| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.9 ps at FF, +11.3 ps at TT, +18.0 ps at SS, both modes; without the port driver +4.5, +11.3 and +17.5 ps | +4.3 ps at FF, +8.3 ps at TT, +13.4 ps at SS; without the driver -2.5 ps at FF | sign-off slack; view sessions |
+| Decision loops | non-negative setup slack at SS, no exception | +0.043 ns (level 5) to +0.243 ns (level 0), all eight | +0.041 ns (level 5) to +0.256 ns (level 0) | `make loops-routed` |
+| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane | 901 MB/s; 1,803 MB/s with two lanes | bench workload; `tests/lanes2/run.sh` (1.0 only) |
+| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,695 placed, 40,843 at synthesis, `LANES` = 1 | 41,977 placed, 40,843 at synthesis | sign-off |
+| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | the same | sign-off goals, `check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 0.35% | 0.35% | `make vt-share` |
+| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | the same | sign-off routing |
+| Static IR drop | at most 3% per rail | 2.65% (18.5 mV) at 43.8 mW | 2.64% (18.5 mV) at 43.9 mW | sign-off ir |
+| DRC and LVS | clean | 0 violations in the 36 of 138 windows that sign-off's deck ran on (its sample), markers only in the 14 rules a stock block breaks too; LVS clean (metal and vias traced to cell pins, the register files as black boxes) | the same | sign-off drc, lvs |
+| Clock slew | at most 60 ps at TT | 51.9 ps (at a lock-up latch) | 37.0 ps | sign-off clocks |
+| Signal slew and load | Liberty's limits | met, worst 286.2 ps at SS against 320 ps | met, worst 318.9 ps | sign-off electrical |
+| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24; 24 of 24 from random start values | 12 of 12; gatesim 24 of 24 | sign-off bench, gatesim; `make random-init` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | the same | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | sign-off coverage |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 10 lock-up latches; shift simulation passes all 8 chains; the chain tracer fails chain 0 (see Open) | 8 chains, 1 lock-up latch, 17 of 17 passed | `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 17 passed | the same | `make xprop`, `scripts/xprop.sh` |
+| Pins | fixed positions | every signal pin at a scripted slot; the built LEF equals the committed `views/ace.lef` | placed by the pin placer, moving between builds | sign-off rebuilt |
 
 ## RTL freeze
 
@@ -66,29 +93,37 @@ Closed:
 - Specification, interface specification, integration notes and design review table (`doc/`).
 - C reference model with its round-trip test (`make -C model test`).
 - RTL of the whole block at full size, with `LANES` = 1 as built, and the self-checking bench against the model. The
-  bench catches every drawn mutant.
+  bench catches every drawn mutant. The packer's assertions hold from the first core reset on, and two bench runs
+  start from random register values (`runs/r13-random-init.rst`).
 - Constraints for the `func` and `shift` modes, the sign-off configuration, and the flow from synthesis to GDS, ECO
-  and hand-off views, with `make signoff` run end to end from a clean clone of one commit (runs r9 and r10).
-- `signoff run` gives SIGNOFF PASS on run r10, and `signoff run --release` too, and every own check passes. Setup, hold, clock slew and the `rtl`
-  check, which failed in r3, pass, and so does the signal slew that r5 missed.
-- `scan_out` is 0 whenever `scan_en` is low: each chain end passes an AND gate with `scan_en`, so the four-state
-  reset simulation of the final netlist finds every output known after reset.
+  and hand-off views, with `make signoff` run end to end from a clean clone of one commit (runs r10 and r16).
+- `signoff run` and `signoff run --release` give SIGNOFF PASS on run r16 (release 1.1) and on run r10 (release 1.0).
+- A fixed pin map, placed by script; the LEF view is committed and sign-off compares the built one with it. The LEF
+  obstructs the whole die on M1 to M7 apart from the pins.
+- Hold passes without the port driver at every corner (+4.5 ps at FF, r16), and for every driver choice timed by
+  `make driver-range`.
+- Scan chains in clock branch order with a lock-up latch at each crossing; 616 hold buffers at the clock tree stage
+  against 888 in 1.0.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets, outline, four-state reset simulation, Vt
-  share, scan shift simulation, loop report (a renamed loop and a multicycle loop).
+  share, scan shift simulation and chain tracer, loop report, view slack, LEF coverage, pin slots, random-start runs.
 
 Open:
 
-- The flow repeats at a fixed thread count as far as it was tried: r9 and r10, at 8 threads, gave the same final DEF,
-  netlist and sign-off figures; other thread counts were not tried.
-- Scan chains cross between gated clk branches without lock-up latches; only the cfg_clk to clk change has one.
-  Hold repair with the scan enable left free covers these crossings, and sign-off hold passes in shift mode.
+- Item `own:scan_shift:trace_chain_0` in `signoff/pending`: the clock tree stage copied the level 0 clock gate and put
+  lock-up latch `scan_lockup_0_1` alone on the copy, so the latch is not clocked from the gate of its launching flop.
+  The floorplan check (1 failure), its self-test's clean case and the chain tracer (1 of 17) fail on it in run r16.
+  The copy has the same clock and enable, sign-off passes and the shift simulation passes through the latch. The fix
+  in the clock tree stage was not made.
+- The copy's two nets carry no parasitics in the flow's own timing sessions (ECO, views, driver range), because
+  OpenROAD does not read their names back from the SPEF that it writes. Sign-off extracts its own wires.
+- The flow repeats at a fixed thread count as far as it was tried (8 threads: r9 and r10, and the ECO stage of r15
+  and r16); other thread counts were not tried.
 - Paths and power through the register files rest on their typical-only Liberty and the stated macro power, so those
   figures are estimates.
-- An RTL assertion in the packer (`count_next <= DEPTH`) was seen to fire at the first clock edge, before reset,
-  when the bench started from random register values (`+verilator+rand+reset+2`, seeds 1 and 2); the sign-off runs
-  start from zeros or ones and do not show it.
-- The LEF view obstructs the core on M1 to M7 and leaves the 2.16 um margin at the east edge open (read on the
-  views of run r3).
+- The random-start runs count in coverage and mutants and in `make random-init`, not in sign-off's bench check,
+  which takes twelve runs at most.
+- The timing views and the driver range time func mode only; shift mode is judged by sign-off with the driver.
+- The two-lane build was not taken through the flow with the fixed pin map; its simulations pass (1.0).
 
 ## Tools
 
@@ -98,9 +133,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit 585fe29 with an empty HOME
-took 19 min 12 s at 8 threads and passed, alone on the machine; `make ci` on commit 3df7c8c took 17 min 3 s at 4
-threads while run r9 shared the machine.
+The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit 6af0c1d with an empty HOME
+took 16 min 30 s at 6 threads and passed, while run r15 shared the machine; on commit 585fe29 it took 19 min 12 s at
+8 threads, alone.
 
 | Command | What it does |
 | --- | --- |
@@ -109,6 +144,8 @@ threads while run r9 shared the machine.
 | `make signoff` | every stage to GDS, ECO and views, then `signoff run signoff/ace.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make views` | the hand-off views in `build/ace/views/` (GDS in `build/ace/final.gds`, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) and the C model |
 | `make loops-routed` | the worst setup slack of each decision loop at SS on the extracted layout |
+| `make driver-range` | worst hold of the final design for a range of the chip's driving cells, one session per choice and corner |
+| `make pin-map` | writes the pin table of `doc/integration.rst` from the built LEF view |
 | `make -C model test` | the C reference model's round-trip test |
 | `tests/lanes1/run.sh`, `tests/lanes2/run.sh` | the bench on one-lane and two-lane builds outside sign-off |
 

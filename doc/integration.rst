@@ -329,7 +329,9 @@ r16       The clock tree stage copied the level 0 clock gate and put lock-up lat
           same clock and enable, sign-off passes (shift-mode hold +4.9 ps at FF), and the shift simulation
           passes through the latch, but the floorplan check and the chain tracer fail on it. The copy's two
           nets also carry no parasitics in the flow's own timing sessions, the views among them, because
-          OpenROAD does not read back their names from the SPEF it writes.
+          OpenROAD does not read back their names from the SPEF it writes. A later scan stage that places
+          each latch beside its launching flop avoids the copy (run r17, through global route); it is not
+          in release 1.1.
 r16       The driver range was timed for the drivers in the Clocks section only.
 flow      The GDS has no layout for the register files, and DRC and LVS took them as their LEF pins.
 ========  ======================================================================================================

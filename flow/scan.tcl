@@ -278,14 +278,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # DLLx1 is transparent while CLK is low (enable !CLK in the Liberty). Its CLK takes the clock net of the last
   # flop of the branch that launches, so the latch opens on that clock's falling edge and closes on the next
   # rising edge. The next branch then samples data that changed half a cycle after the launch, and a skew
-  # between the two branches below half a period costs no hold margin.
+  # between the two branches below half a period costs no hold margin. The latch is placed beside the launching
+  # flop, among the sinks of its own branch: placed beside the next branch's first flop, it lay apart from its
+  # branch, and the tree builder gave it a copy of the branch's clock gate of its own (run r16).
   set elements [lindex $segments 0]
   set crossing 0
   foreach segment [lrange $segments 1 end] {
     set launch [lindex $elements end]
     set name [expr {$chain == 0 && $crossing == 0 ? "scan_lockup_0" : "scan_lockup_${chain}_$crossing"}]
     set latch [odb::dbInst_create $block $latch_master $name]
-    lassign [location [lindex $segment 0]] x y
+    lassign [location $launch] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]

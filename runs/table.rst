@@ -208,3 +208,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,601 (cells)
      - r16-release-1.1
+   * - r17, lock-up latches beside their launching flop, on r16's placement
+     - after d9986f2
+     - global route
+     - +29.7
+     - 
+     - +5.2 (flow session)
+     - 0
+     - 
+     - 
+     - r17-latch-placement

@@ -112,8 +112,10 @@ Open:
 - Item `own:scan_shift:trace_chain_0` in `signoff/pending`: the clock tree stage copied the level 0 clock gate and put
   lock-up latch `scan_lockup_0_1` alone on the copy, so the latch is not clocked from the gate of its launching flop.
   The floorplan check (1 failure), its self-test's clean case and the chain tracer (1 of 17) fail on it in run r16.
-  The copy has the same clock and enable, sign-off passes and the shift simulation passes through the latch. The fix
-  in the clock tree stage was not made.
+  The copy has the same clock and enable, sign-off passes and the shift simulation passes through the latch. After
+  the release, the scan stage places each latch beside its launching flop (`runs/r17-latch-placement.rst`): on r16's
+  placement through global route the tree builder then made no copy and the floorplan check passed on the clock tree
+  database. That change is on main but in no release, and has not been routed or signed off.
 - The copy's two nets carry no parasitics in the flow's own timing sessions (ECO, views, driver range), because
   OpenROAD does not read their names back from the SPEF that it writes. Sign-off extracts its own wires.
 - The flow repeats at a fixed thread count as far as it was tried (8 threads: r9 and r10, and the ECO stage of r15
@@ -133,8 +135,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit 6af0c1d with an empty HOME
-took 16 min 30 s at 6 threads and passed, while run r15 shared the machine; on commit 585fe29 it took 19 min 12 s at
+The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit d9986f2 with an empty HOME
+took 7 min 48 s at 6 threads and passed, while run r17 shared the machine; on 6af0c1d it took 16 min 30 s beside
+run r15; on commit 585fe29 it took 19 min 12 s at
 8 threads, alone.
 
 | Command | What it does |

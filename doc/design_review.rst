@@ -119,9 +119,10 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
        changes clock tree.
      - sign-off timing of the first routed pass (run r3), and the scan stage
      - The inter-clock uncertainty is in both modes' SDC. The chains are ordered by clock branch and carry a lock-up
-       latch at each of their ten changes of clock or gate branch (run r16). Sign-off hold passes in both modes
-       (+4.9 ps at FF). Open: the clock tree stage moved one latch onto a copy of its gate, which the chain tracer
-       and the floorplan check fail.
+       latch at each of their ten changes of clock or gate branch, placed beside its launching flop. In run r18
+       the chain tracer and the floorplan check pass on the final database and sign-off hold passes in both modes
+       (+5.1 ps at FF). In run r16 one latch had been moved onto a copy of its clock gate, which those two checks
+       failed.
    * - c
      - Each release of pending 0xFF bytes stalled the lane for the run length. On random data these stalls exceed
        the 0.01% throughput margin.

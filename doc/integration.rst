@@ -3,10 +3,11 @@ ACE integration notes
 
 ``ace`` goes into the chip as one hard block with one lane (``LANES`` = 1), about 42,000 cells and four register-file
 macros on ASAP7, built for ``clk`` at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and the
-ACE encoder interface give its function, ports and registers. These notes describe release 1.1, built and signed off
-by run r16, a clean ``make signoff`` of one commit: SIGNOFF PASS, with one own check failing on a lock-up latch that
-the clock tree stage moved to a copy of its clock gate (Open items). Figures name the run that made them; r16
-figures are from release 1.1. Coordinates are in um from the die's lower left corner.
+ACE encoder interface give its function, ports and registers. These notes describe release 1.1.1, built and signed
+off by run r18, a clean ``make signoff`` of one commit: SIGNOFF PASS, release SIGNOFF PASS, and every own check
+passing. Figures name the run that made them; r18 figures are from release 1.1.1. Release 1.1.1 has the pins, LEF,
+RTL and constraints of release 1.1 (run r16); only the placement of the scan lock-up latches differs.
+Coordinates are in um from the die's lower left corner.
 
 Outline
 -------
@@ -100,10 +101,10 @@ Port                    Direction  Edge   Layer  Bit 0 (um)  Last bit (um)  Pitc
 Keep-outs and macros
 --------------------
 
-- The block's signals run on M2 to M7 (run r16 routed nothing on M1, M8 or M9), and its supply grid ends at M7.
+- The block's signals run on M2 to M7 (run r18 routed nothing on M1, M8 or M9), and its supply grid ends at M7.
 - M8 and M9 belong to the chip grid. The LEF view obstructs the whole die on M1 to M7, apart from the pins' own
   shapes, and leaves M8 and M9 free. ``scripts/check_lef.py`` reads the LEF back and fails where any part of the die
-  on M1 to M7 is neither obstructed nor a pin (run r16: 0 um2 open on every layer).
+  on M1 to M7 is neither obstructed nor a pin (run r18: 0 um2 open on every layer).
 - The specification asks for no keep-out outside the die. The 2.16 um margin between core and die holds no cells,
   only the pins and their wires.
 - Each register file has a 1.08 um halo inside the block. All gaps beside the macros are wider than 14 um, so the
@@ -115,10 +116,10 @@ by rule from the outline in each build.
 =====  ======================  ===========  ======  ==================  =================
 Level  Macro                   Orientation  Run     x                   y
 =====  ======================  ===========  ======  ==================  =================
-4      ``fakeregfile_32x46``   MY           r16     46.962 to 53.042    39.360 to 56.160
-5      ``fakeregfile_64x64``   R0           r16     81.042 to 89.402    28.128 to 56.128
-6      ``fakeregfile_64x64``   MY           r16     133.402 to 141.762  28.128 to 56.128
-7      ``fakeregfile_128x64``  R0           r16     169.762 to 178.122  22.560 to 56.160
+4      ``fakeregfile_32x46``   MY           r18     46.962 to 53.042    39.360 to 56.160
+5      ``fakeregfile_64x64``   R0           r18     81.042 to 89.402    28.128 to 56.128
+6      ``fakeregfile_64x64``   MY           r18     133.402 to 141.762  28.128 to 56.128
+7      ``fakeregfile_128x64``  R0           r18     169.762 to 178.122  22.560 to 56.160
 =====  ======================  ===========  ======  ==================  =================
 
 Clocks
@@ -140,41 +141,44 @@ holds the registers at the ports within 55.5 ps (``clk``) and 111.1 ps (``cfg_cl
 ====================================================  ======================  ===========
 Clock figure at SS, with the port driver              Value (ps)              Run
 ====================================================  ======================  ===========
-``clk``, mean arrival at the registers                311.8                   r16
-``cfg_clk``, mean arrival at the registers            319.6                   r16
-skew (sign-off)                                       94.3                    r16
-port skew (sign-off), ``clk`` and ``cfg_clk``         41.1 and 6.4            r16
-worst clock-pin slew at TT                            51.9                    r16
+``clk``, mean arrival at the registers                294.4                   r18
+``cfg_clk``, mean arrival at the registers            329.3                   r18
+skew (sign-off)                                       64.7                    r18
+port skew (sign-off), ``clk`` and ``cfg_clk``         38.4 and 1.7            r18
+worst clock-pin slew at TT                            30.0                    r18
 ====================================================  ======================  ===========
 
-The worst clock-pin slew is at lock-up latch ``scan_lockup_2_2``; the latches hang on the gated branches beside the
-leaf buffers.
+The worst clock-pin slew is at lock-up latch ``scan_lockup_2_0``; each latch hangs on the gated branch of its
+launching flop, beside that flop. The clock tree stage matched the two mean arrivals to 11 ps on estimated wires
+(326.7 and 338.0 ps); on the extracted layout ``cfg_clk`` arrives 35 ps after ``clk`` at SS.
 
 Hold does not lean on the chip's clock drivers. The flow repairs hold with no driving cell on any port, the case in
 which data reaches the inputs earliest against the clocks, and the timing views are written from constraints without
-a driving cell. In those view sessions the block's own worst hold is +17.5 ps at SS, +11.3 ps at TT and +4.5 ps at FF
-(run r16), and sign-off with ``BUFx2_ASAP7_75t_R`` on every input gives +18.0, +11.3 and +4.9 ps. The margin that
-remains for the chip is therefore 4.5 ps at FF inside the block, on top of the 8 ps hold uncertainty and the 20 ps
+a driving cell. In those view sessions the block's own worst hold is +22.6 ps at SS, +11.1 ps at TT and +5.0 ps at
+FF (run r18), and sign-off with ``BUFx2_ASAP7_75t_R`` on every input gives +22.6, +11.1 and +5.1 ps. The margin that
+remains for the chip is therefore 5.0 ps at FF inside the block, on top of the 8 ps hold uncertainty and the 20 ps
 port skew that sign-off already counts between the two clocks.
 
 ``make driver-range`` times the final design with a range of drivers, one session per choice and corner. Over every
-choice below, worst hold at FF stays between +4.5 and +4.9 ps, and the paths between the clocks keep at least
-+6.8 ps. The range tried is: no driver; BUFx2, BUFx4, BUFx12f or BUFx24 on every input; BUFx24 on one clock port
+choice below, worst hold at FF stays between +3.0 and +5.1 ps. The lowest figure is on paths from ``clk`` to
+``cfg_clk`` with BUFx24 on ``clk`` and BUFx2 on ``cfg_clk``: a stronger ``clk`` driver makes ``clk`` earlier still
+against the later ``cfg_clk``. A chip that drives ``clk`` much harder than ``cfg_clk`` should keep this in mind. The
+range tried is: no driver; BUFx2, BUFx4, BUFx12f or BUFx24 on every input; BUFx24 on one clock port
 with BUFx2 on the other; BUFx24 on the data inputs with BUFx2 on the clocks. Drivers outside that range were not
 timed.
 
 =================================================  =====  =====  =====  =====================  =====================
-Drivers, worst hold (ps), run r16                  FF     FF,    SS     FF, ``clk`` to          FF, ``cfg_clk`` to
+Drivers, worst hold (ps), run r18                  FF     FF,    SS     FF, ``clk`` to          FF, ``cfg_clk`` to
                                                           data          ``cfg_clk``             ``clk``
 =================================================  =====  =====  =====  =====================  =====================
-none                                               +4.5   +4.5   +17.5  +23.9                  +12.3
-BUFx2 on every input (sign-off)                    +4.9   +5.9   +18.0  +22.3                  +10.7
-BUFx4 on every input                               +4.9   +6.6   +20.1  +22.9                  +11.5
-BUFx12f on every input                             +4.9   +5.3   +19.0  +23.5                  +12.0
-BUFx24 on every input                              +4.9   +5.9   +20.6  +23.6                  +12.2
-BUFx24 on ``clk``, BUFx2 on the rest               +4.9   +6.5   +21.4  +18.1                  +16.2
-BUFx24 on ``cfg_clk``, BUFx2 on the rest           +4.9   +5.9   +18.0  +27.8                  +6.8
-BUFx24 on data inputs, BUFx2 on both clocks        +4.9   +5.4   +17.2  +22.3                  +10.7
+none                                               +5.0   +5.0   +22.6  +8.9                   +30.3
+BUFx2 on every input (sign-off)                    +5.1   +5.8   +22.6  +7.2                   +28.7
+BUFx4 on every input                               +5.1   +6.4   +22.6  +7.9                   +29.3
+BUFx12f on every input                             +5.1   +5.9   +22.6  +8.5                   +29.9
+BUFx24 on every input                              +5.1   +6.4   +22.6  +8.6                   +30.0
+BUFx24 on ``clk``, BUFx2 on the rest               +3.0   +5.8   +20.7  +3.0                   +34.2
+BUFx24 on ``cfg_clk``, BUFx2 on the rest           +5.1   +7.1   +22.6  +12.8                  +24.5
+BUFx24 on data inputs, BUFx2 on both clocks        +5.1   +5.1   +22.6  +7.2                   +28.7
 =================================================  =====  =====  =====  =====================  =====================
 
 Resets
@@ -243,12 +247,12 @@ block's share of the chip's budget, and the chip grid's own drop down to the M8 
 ======================  =====================================================  ===
 Figure                  Value                                                  Run
 ======================  =====================================================  ===
-power                   43.8 mW at TT (0.70 V), func mode, estimate            r16
-register files          27.2 mW, estimate                                      r16
-clock tree, flops       6.3 mW and 6.6 mW                                      r16
-other logic             3.7 mW                                                 r16
-leakage                 0.6 mW                                                 r16
-static drop, worst      18.5 mV, 2.65%, estimate                               r16
+power                   43.7 mW at TT (0.70 V), func mode, estimate            r18
+register files          27.2 mW, estimate                                      r18
+clock tree, flops       6.2 mW and 6.6 mW                                      r18
+other logic             3.7 mW                                                 r18
+leakage                 0.6 mW                                                 r18
+static drop, worst      18.5 mV, 2.65%, estimate                               r18
 ======================  =====================================================  ===
 
 The power comes from the bench's ``workload`` run (42,659 cycles, ``clk`` at 1.111 ns, ``cfg_clk`` at 2.222 ns),
@@ -265,7 +269,7 @@ high and the test clock on both clock ports, and ``scan_en`` also opens all cloc
 which have only QN, so each flop inverts the data it passes on. A chain with an odd number of flops therefore gives
 the inverse of what entered it.
 
-The stitcher divides the flops (5,543 in run r16) by eight and gives the remainder to the first chains. Chain 0 carries
+The stitcher divides the flops (5,543 in run r18) by eight and gives the remainder to the first chains. Chain 0 carries
 all ``cfg_clk`` flops ahead of its ``clk`` flops, with a lock-up latch (``scan_lockup_0``, on ``cfg_clk``) between the
 two segments. No chain ends on the first stage of a reset synchronizer. Each chain end reaches its ``scan_out`` bit
 through an AND2 gate with ``scan_en`` (``scan_out_gate_k``), so ``scan_out`` is 0 whenever ``scan_en`` is low, also
@@ -274,24 +278,25 @@ right after reset.
 The ``clk`` flops are taken in clock branch order: the branches of the level gates (level 0 to 7), the branch of the
 lane gate, then the flops on the ungated ``clk``, from west to east within a branch. Cut into chains in that order,
 most chains stay on one branch. Wherever a chain passes from one branch to another, a lock-up latch is placed beside
-the next flop and clocked from the branch it leaves. The latch is named ``scan_lockup_k_n`` for crossing n of chain k,
+the flop that launches into it, among the sinks of the branch it leaves, and clocked from that branch. (Release 1.1
+placed it beside the next flop; there the tree builder gave one latch a copy of its clock gate.) The latch is named ``scan_lockup_k_n`` for crossing n of chain k,
 counted from 0 (from 1 after ``scan_lockup_0`` in chain 0). It is transparent while its clock is low, so its output
 changes half a test cycle after the launching edge, and the skew between the two branches costs no hold margin.
 
-On the final netlist of run r16 the scan shift simulation shifted every chain through all its latches (8 of 8
-chains), and the four-state reset simulation found every output known after reset (17 of 17). The chain tracer
-passed 7 of 8 chains: in chain 0 the clock tree stage moved latch ``scan_lockup_0_1`` onto a copy of the level 0
-clock gate (Open items). Sign-off hold in shift mode is +4.9 ps at FF, +11.3 ps at TT and +18.0 ps at SS (r16).
+On the final netlist of run r18 the chain tracer passed all 8 chains, each latch on the gate branch of its
+launching flop, the scan shift simulation shifted every chain through all its latches (8 of 8 chains), and the
+four-state reset simulation found every output known after reset (17 of 17). Sign-off hold in shift mode is +5.1 ps
+at FF, +11.1 ps at TT and +22.6 ps at SS (r18).
 
 =======  =====  =========  ===============  ============  ===
 Chain    Flops  Crossings  Lock-up latches  ``scan_out``  Run
 =======  =====  =========  ===============  ============  ===
-0        693    4          4                inverted      r16
-1        693    2          2                inverted      r16
-2        693    3          3                inverted      r16
-3 to 5   693    0          0                inverted      r16
-6        693    1          1                inverted      r16
-7        692    0          0                true          r16
+0        693    4          4                inverted      r18
+1        693    2          2                inverted      r18
+2        693    3          3                inverted      r18
+3 to 5   693    0          0                inverted      r18
+6        693    1          1                inverted      r18
+7        692    0          0                true          r18
 =======  =====  =========  ===============  ============  ===
 
 Views
@@ -324,14 +329,7 @@ Open items
 ========  ======================================================================================================
 Run       Item
 ========  ======================================================================================================
-r16       The clock tree stage copied the level 0 clock gate and put lock-up latch ``scan_lockup_0_1`` alone
-          on the copy, so the latch is no longer clocked from the gate of its launching flop. The copy has the
-          same clock and enable, sign-off passes (shift-mode hold +4.9 ps at FF), and the shift simulation
-          passes through the latch, but the floorplan check and the chain tracer fail on it. The copy's two
-          nets also carry no parasitics in the flow's own timing sessions, the views among them, because
-          OpenROAD does not read back their names from the SPEF it writes. A later scan stage that places
-          each latch beside its launching flop avoids the copy (run r17, through global route); it is not
-          in release 1.1.
-r16       The driver range was timed for the drivers in the Clocks section only.
+r18       The driver range was timed for the drivers in the Clocks section only. Its lowest figure, +3.0 ps
+          at FF, is on paths from ``clk`` to ``cfg_clk`` with BUFx24 on ``clk`` and BUFx2 on ``cfg_clk``.
 flow      The GDS has no layout for the register files, and DRC and LVS took them as their LEF pins.
 ========  ======================================================================================================

@@ -44,3 +44,10 @@ Not run
 Detailed routing, the ECO stage, GDS, views, sign-off and the final netlist checks (chain tracer, shift simulation)
 were not run with the change. Release 1.1 (commit aea7ab7, run r16) does not hold it; a clean ``make signoff`` of a
 commit with it is still to be run before it is released.
+
+Result
+------
+
+Run r18 (``runs/r18-release-1.1.1.rst``) ran ``make signoff`` on a clean clone of commit 3f99c79, which holds the
+change: the clock tree stage made no copy of a clock gate, the chain tracer and the floorplan check pass on the
+final database, and the commit was released as 1.1.1.

@@ -2,7 +2,7 @@ Run table
 =========
 
 Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` in run r16 (release 1.1) and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+``signoff run signoff/ace.toml --record`` in run r18 (release 1.1.1) and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -218,3 +218,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 
      - 
      - r17-latch-placement
+   * - r18, release 1.1.1, clean ``make signoff`` and ``--release``
+     - 3f99c79
+     - GDS, views, full sign-off (SIGNOFF PASS) and own checks (all pass)
+     - +32.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 5,598 (cells)
+     - r18-release-1.1.1

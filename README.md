@@ -9,7 +9,7 @@ built with one lane (`LANES` = 1); two lanes remain a legal build.
 
 ![routed layout](doc/route.png)
 
-The picture is the routed design of run r16 (`runs/r16-release-1.1.rst`), drawn by `flow/picture.py` with
+The picture is the routed design of run r18 (`runs/r18-release-1.1.1.rst`, release 1.1.1), drawn by `flow/picture.py` with
 the cells coloured by unit in the order of the data flow: input stage (brown) under the stream input pins, feed and
 lane control (gold), level 0-3 coders (blue), level 4-7 coders (cyan) beside their register files (dark grey), the
 eight packers (green) and staging buffers (light green), the lane merge (red), the output merge (orange) over the
@@ -20,8 +20,17 @@ and fill (pale grey).
 
 | Release | Commit | Signed off by | Verdict |
 | --- | --- | --- | --- |
-| 1.1 | aea7ab7 | run r16 (`runs/r16-release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, then `signoff run signoff/ace.toml --release` | SIGNOFF PASS (29 checks), release SIGNOFF PASS (30 checks, the record among them); own checks: the chain tracer and floorplan check fail on one cause, listed in `signoff/pending` |
+| 1.1.1 | 3f99c79 | run r18 (`runs/r18-release-1.1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, then `signoff run signoff/ace.toml --release` | SIGNOFF PASS (29 checks), release SIGNOFF PASS (30 checks, the record among them), every own check passes; `make signoff` exit status 0 |
+| 1.1 | aea7ab7 | run r16 (`runs/r16-release-1.1.rst`): the same commands | SIGNOFF PASS (29 checks), release SIGNOFF PASS (30 checks); own checks: the chain tracer and floorplan check fail on one cause, listed in `signoff/pending` at that commit |
 | 1.0 | b8707d9 | run r10 (`runs/r09-clean-rebuild.rst`): the same command on a clean clone | SIGNOFF PASS, release SIGNOFF PASS, every own check passes |
+
+Changes from 1.1 to 1.1.1, and why:
+
+- Lock-up latches beside their launching flop (`runs/r17-latch-placement.rst`). In 1.1 the scan stage placed each
+  latch beside the first flop of the next clock branch. The clock tree builder then gave one latch a copy of the
+  level 0 clock gate of its own, so that latch was not clocked from the gate of its launching flop, and the chain
+  tracer and the floorplan check failed. The scan stage now places each latch at its launching flop. In run r18 the
+  tree builder made no copy, and every own check passes. The RTL, constraints, pin map and LEF are those of 1.1.
 
 Changes from 1.0 to 1.1, and why:
 
@@ -44,34 +53,35 @@ Changes from 1.0 to 1.1, and why:
 
 ## Targets and results
 
-Figures of release 1.1 come from run r16 on commit aea7ab7 (`runs/r16-release-1.1.rst`); the 1.0 column is run r10 on
-commit b8707d9 (`runs/r09-clean-rebuild.rst`). Run r16 ran `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone with an empty build folder at 8 threads, from synthesis through the ECO stage, GDS and views to
-sign-off and the project's own checks, in 85 min 47 s. `signoff run signoff/ace.toml` gives SIGNOFF PASS (29 checks
-passed, none failed). Of the own checks, the floorplan check, its self-test's clean case and the scan chain tracer
-fail on one cause (Open), so `make signoff` ended with exit status 2; every other own check passes. Run r10 gave
-SIGNOFF PASS, release SIGNOFF PASS and every own check passing.
+Figures of release 1.1.1 come from run r18 on commit 3f99c79 (`runs/r18-release-1.1.1.rst`); the 1.1 column is run
+r16 on commit aea7ab7 (`runs/r16-release-1.1.rst`) and the 1.0 column run r10 on commit b8707d9
+(`runs/r09-clean-rebuild.rst`). Run r18 ran `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty
+build folder and an empty HOME at 8 threads, from synthesis through the ECO stage, GDS and views to sign-off and the
+project's own checks, in 2 h 46 min 23 s, and ended with exit status 0. `signoff run signoff/ace.toml` gives
+SIGNOFF PASS (29 checks passed, none failed), `signoff run signoff/ace.toml --release` SIGNOFF PASS (30 checks, the
+record among them), and every own check passes. Run r16 gave the same verdicts with one own-check miss, and run r10
+the same verdicts with every own check passing.
 
-| Target | Specification | 1.1, run r16 | 1.0, run r10 | Source |
-| --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +37.2 ps at SS; +238.2 ps at TT; shift mode +1,611 ps | +13.5 ps at SS; +187.8 ps at TT; shift +1,599 ps | sign-off slack |
-| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +4.9 ps at FF, +11.3 ps at TT, +18.0 ps at SS, both modes; without the port driver +4.5, +11.3 and +17.5 ps | +4.3 ps at FF, +8.3 ps at TT, +13.4 ps at SS; without the driver -2.5 ps at FF | sign-off slack; view sessions |
-| Decision loops | non-negative setup slack at SS, no exception | +0.043 ns (level 5) to +0.243 ns (level 0), all eight | +0.041 ns (level 5) to +0.256 ns (level 0) | `make loops-routed` |
-| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane | 901 MB/s; 1,803 MB/s with two lanes | bench workload; `tests/lanes2/run.sh` (1.0 only) |
-| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,695 placed, 40,843 at synthesis, `LANES` = 1 | 41,977 placed, 40,843 at synthesis | sign-off |
-| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | the same | sign-off goals, `check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 0.35% | 0.35% | `make vt-share` |
-| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | the same | sign-off routing |
-| Static IR drop | at most 3% per rail | 2.65% (18.5 mV) at 43.8 mW | 2.64% (18.5 mV) at 43.9 mW | sign-off ir |
-| DRC and LVS | clean | 0 violations in the 36 of 138 windows that sign-off's deck ran on (its sample), markers only in the 14 rules a stock block breaks too; LVS clean (metal and vias traced to cell pins, the register files as black boxes) | the same | sign-off drc, lvs |
-| Clock slew | at most 60 ps at TT | 51.9 ps (at a lock-up latch) | 37.0 ps | sign-off clocks |
-| Signal slew and load | Liberty's limits | met, worst 286.2 ps at SS against 320 ps | met, worst 318.9 ps | sign-off electrical |
-| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24; 24 of 24 from random start values | 12 of 12; gatesim 24 of 24 | sign-off bench, gatesim; `make random-init` |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | the same | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | the same | sign-off coverage |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 10 lock-up latches; shift simulation passes all 8 chains; the chain tracer fails chain 0 (see Open) | 8 chains, 1 lock-up latch, 17 of 17 passed | `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 17 passed | the same | `make xprop`, `scripts/xprop.sh` |
-| Pins | fixed positions | every signal pin at a scripted slot; the built LEF equals the committed `views/ace.lef` | placed by the pin placer, moving between builds | sign-off rebuilt |
+| Target | Specification | 1.1.1, run r18 | 1.1, run r16 | 1.0, run r10 | Source |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +32.8 ps at SS; +237.7 ps at TT; shift mode +1,598 ps | +37.2 ps at SS; +238.2 ps at TT; shift +1,611 ps | +13.5 ps at SS; +187.8 ps at TT; shift +1,599 ps | sign-off slack |
+| Hold | non-negative at SS, TT and FF, 8 ps uncertainty | +5.1 ps at FF, +11.1 ps at TT, +22.6 ps at SS, both modes; without the port driver +5.0, +11.1 and +22.6 ps | +4.9 ps at FF, +11.3 ps at TT, +18.0 ps at SS; without the driver +4.5, +11.3 and +17.5 ps | +4.3 ps at FF, +8.3 ps at TT, +13.4 ps at SS; without the driver -2.5 ps at FF | sign-off slack; view sessions |
+| Decision loops | non-negative setup slack at SS, no exception | +0.036 ns (level 5) to +0.240 ns (level 0), all eight | +0.043 ns to +0.243 ns | +0.041 ns to +0.256 ns | `make loops-routed` |
+| Throughput | one byte per cycle on the built lane, at least 900 MB/s | 901 MB/s with one lane | 901 MB/s | 901 MB/s; 1,803 MB/s with two lanes | bench workload; `tests/lanes2/run.sh` (1.0 only) |
+| Size | about 50,000 placed cells (synthesis at most 75,000) | 41,665 placed, 40,843 at synthesis, `LANES` = 1 | 41,695 placed, 40,843 at synthesis | 41,977 placed, 40,843 at synthesis | sign-off |
+| Outline | 4:1 at 53% starting utilization; die at most 12,994 um2 | die 222.804 x 58.320 um (12,994 um2), core 4.05:1, 53.14% at the floorplan | the same | the same | sign-off goals, `check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 0.36% | 0.35% | 0.35% | `make vt-share` |
+| Layers | signals on M1 to M7, nothing on M8 or M9 | wires on M2 to M7 only | the same | the same | sign-off routing |
+| Static IR drop | at most 3% per rail | 2.65% (18.5 mV) at 43.7 mW | 2.65% (18.5 mV) at 43.8 mW | 2.64% (18.5 mV) at 43.9 mW | sign-off ir |
+| DRC and LVS | clean | 0 violations in the 36 of 138 windows that sign-off's deck ran on (its sample), markers only in the 14 rules a stock block breaks too; LVS clean (metal and vias traced to cell pins, the register files as black boxes) | the same | the same | sign-off drc, lvs |
+| Clock slew | at most 60 ps at TT | 30.0 ps (at a lock-up latch) | 51.9 ps | 37.0 ps | sign-off clocks |
+| Signal slew and load | Liberty's limits | met, worst 303.1 ps at FF (294.4 ps at SS) against 320 ps | met, worst 286.2 ps at SS | met, worst 318.9 ps | sign-off electrical |
+| Bench | every run passes, RTL and netlists | 12 of 12 on RTL; gatesim 24 of 24; 24 of 24 from random start values | the same | 12 of 12; gatesim 24 of 24 | sign-off bench, gatesim; `make random-init` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | the same | the same | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | the same | sign-off coverage |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 693 and 692 flops, 10 lock-up latches; the chain tracer and the shift simulation pass all 8 chains | the same chains; the chain tracer failed chain 0 | 8 chains, 1 lock-up latch, 17 of 17 passed | `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output after reset | RTL 17 passed; final netlist 17 passed | the same | the same | `make xprop`, `scripts/xprop.sh` |
+| Pins | fixed positions | every signal pin at a scripted slot; the built LEF equals the committed `views/ace.lef` | the same | placed by the pin placer, moving between builds | sign-off rebuilt |
 
 ## RTL freeze
 
@@ -96,30 +106,28 @@ Closed:
   bench catches every drawn mutant. The packer's assertions hold from the first core reset on, and two bench runs
   start from random register values (`runs/r13-random-init.rst`).
 - Constraints for the `func` and `shift` modes, the sign-off configuration, and the flow from synthesis to GDS, ECO
-  and hand-off views, with `make signoff` run end to end from a clean clone of one commit (runs r10 and r16).
-- `signoff run` and `signoff run --release` give SIGNOFF PASS on run r16 (release 1.1) and on run r10 (release 1.0).
+  and hand-off views, with `make signoff` run end to end from a clean clone of one commit (runs r10, r16 and r18).
+- `signoff run` and `signoff run --release` give SIGNOFF PASS on run r18 (release 1.1.1), run r16 (release 1.1) and
+  run r10 (release 1.0). In r18 and r10 every own check passes as well; `signoff/pending` is empty and removed.
 - A fixed pin map, placed by script; the LEF view is committed and sign-off compares the built one with it. The LEF
   obstructs the whole die on M1 to M7 apart from the pins.
-- Hold passes without the port driver at every corner (+4.5 ps at FF, r16), and for every driver choice timed by
-  `make driver-range`.
-- Scan chains in clock branch order with a lock-up latch at each crossing; 616 hold buffers at the clock tree stage
-  against 888 in 1.0.
+- Hold passes without the port driver at every corner (+5.0 ps at FF, r18), and for every driver choice timed by
+  `make driver-range` (+3.0 to +5.1 ps at FF, r18).
+- Scan chains in clock branch order with a lock-up latch at each crossing, placed beside its launching flop; 602 hold
+  buffers at the clock tree stage against 888 in 1.0 (r18).
 - Own checks, each seen to fail on a bad input: floorplan and scan targets, outline, four-state reset simulation, Vt
   share, scan shift simulation and chain tracer, loop report, view slack, LEF coverage, pin slots, random-start runs.
 
 Open:
 
-- Item `own:scan_shift:trace_chain_0` in `signoff/pending`: the clock tree stage copied the level 0 clock gate and put
-  lock-up latch `scan_lockup_0_1` alone on the copy, so the latch is not clocked from the gate of its launching flop.
-  The floorplan check (1 failure), its self-test's clean case and the chain tracer (1 of 17) fail on it in run r16.
-  The copy has the same clock and enable, sign-off passes and the shift simulation passes through the latch. After
-  the release, the scan stage places each latch beside its launching flop (`runs/r17-latch-placement.rst`): on r16's
-  placement through global route the tree builder then made no copy and the floorplan check passed on the clock tree
-  database. That change is on main but in no release, and has not been routed or signed off.
-- The copy's two nets carry no parasitics in the flow's own timing sessions (ECO, views, driver range), because
-  OpenROAD does not read their names back from the SPEF that it writes. Sign-off extracts its own wires.
 - The flow repeats at a fixed thread count as far as it was tried (8 threads: r9 and r10, and the ECO stage of r15
-  and r16); other thread counts were not tried.
+  and r16; the clock tree and global route stages of r17 and r18); other thread counts were not tried.
+- In run r18, `make signoff` took 2 h 46 min 23 s against 85 min 47 s in run r16 on another machine, 59 minutes of it
+  in detailed routing; the cause of the difference was not traced.
+- The driver range is met but narrow on one side: with BUFx24 on `clk` and BUFx2 on `cfg_clk`, hold at FF on paths
+  from `clk` to `cfg_clk` is +3.0 ps (r18). On the extracted layout `cfg_clk` reaches its registers 35 ps after `clk`
+  at SS (the clock tree stage had matched the two to 11 ps on estimated wires), and a stronger `clk` driver widens
+  that gap.
 - Paths and power through the register files rest on their typical-only Liberty and the stated macro power, so those
   figures are estimates.
 - The random-start runs count in coverage and mutants and in `make random-init`, not in sign-off's bench check,
@@ -135,10 +143,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit d9986f2 with an empty HOME
-took 7 min 48 s at 6 threads and passed, while run r17 shared the machine; on 6af0c1d it took 16 min 30 s beside
-run r15; on commit 585fe29 it took 19 min 12 s at
-8 threads, alone.
+The test command is `make ci`, which `.ci/run` calls. `make ci` on a clean clone of commit 3f99c79 with an empty HOME
+took 15 min 47 s at 6 threads and passed, while run r18 shared the machine. `.ci/run` on a clean clone of commit
+d9986f2 took 7 min 48 s at 6 threads and passed, beside run r17; on commit 585fe29 it took 19 min 12 s at 8 threads,
+alone.
 
 | Command | What it does |
 | --- | --- |

@@ -100,5 +100,6 @@ Not run
 -------
 
 - ``.ci/run`` itself was not run on 3f99c79; ``make ci``, which it calls, passed on a clean clone of that commit
-  in 15 min 47 s at 6 threads on CPUs 8-13 beside this run.
+  in 15 min 47 s at 6 threads on CPUs 8-13 beside this run. ``.ci/run`` passed on a clean clone of commit 8be3a7c
+  (3f99c79 plus this record and the documents) in 15 min 15 s at 8 threads, alone, with an empty HOME.
 - Repeatability was not tried again: r18 is one run at 8 threads.

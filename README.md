@@ -143,10 +143,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, a C compiler, GNU m
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. `make ci` on a clean clone of commit 3f99c79 with an empty HOME
-took 15 min 47 s at 6 threads and passed, while run r18 shared the machine. `.ci/run` on a clean clone of commit
-d9986f2 took 7 min 48 s at 6 threads and passed, beside run r17; on commit 585fe29 it took 19 min 12 s at 8 threads,
-alone.
+The test command is `make ci`, which `.ci/run` calls. `.ci/run` on a clean clone of commit 8be3a7c with an empty HOME
+took 15 min 15 s at 8 threads, alone, and passed. `make ci` on a clean clone of commit 3f99c79 took 15 min 47 s at 6
+threads and passed, while run r18 shared the machine; `.ci/run` on commit d9986f2 took 7 min 48 s at 6 threads beside
+run r17, and on commit 585fe29 19 min 12 s at 8 threads, alone.
 
 | Command | What it does |
 | --- | --- |

@@ -73,3 +73,9 @@ min = 1800
 [[goal]]
 figure = "bench_block_change_loss_cycles"
 max = 0
+
+# Outline fixed at the first floorplan: die 308.394 x 80.190 um, core 304.074 x 75.870 um (281 rows, 4.008:1)
+# at 53% starting utilization, the die raised to reach the chip's VSS straps at y = 0 and 80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 24731

@@ -43,7 +43,7 @@ endef
 COMMON_TCL := flow/libraries.tcl
 
 .PHONY: all synth floorplan macros pdn global_place place picture loops ci-flow ci clean FORCE \
-	check-floorplan check-floorplan-selftest xprop vt-share lanes random-init signoff loops-selftest coded-rate order-path ci-ace ci-ace2 ci-level own-checks
+	check-floorplan check-floorplan-selftest xprop vt-share lanes random-init signoff loops-selftest coded-rate order-path ci-ace ci-ace2 ci-level own-checks queue-model queue-records
 all: place
 
 # SYNTHESIS
@@ -183,7 +183,7 @@ ci-ace:
 	$(MAKE) -C model test
 
 ci-ace2:
-	$(MAKE) DESIGN=ace2 THREADS=8 CPUS=7-14 ci-level coded-rate
+	$(MAKE) DESIGN=ace2 THREADS=8 CPUS=7-14 ci-level coded-rate queue-records queue-model
 
 # Mutants and coverage run on ace only, because they take most of CI's time.
 CI_CHECKS_ace := lock,design,bench,mutants,coverage
@@ -210,18 +210,47 @@ coded-rate:
 	fi
 	tests/coded_rate/run.sh --selftest 2>&1 | tee $(LOGS)/coded_rate_selftest.log
 
+# The release queue's figures from the cycle model. The self-test runs four records, which must show the one stall
+# of the RTL of run r20 on the workload.
+queue-model:
+	@mkdir -p $(LOGS)
+	taskset -c $(CPUS) tests/queue_model/run.sh 2>&1 | tee $(LOGS)/queue_model.log
+	taskset -c $(CPUS) tests/queue_model/run.sh --selftest 2>&1 | tee $(LOGS)/queue_model_selftest.log
+
+# Every substream of both lanes must release carries over a pending run, on a case found with the C model, and a
+# packer whose queue entries take a new ones bit on every cycle must fail it.
+queue-records:
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/queue_records/run.sh 2>&1 | tee $(LOGS)/queue_records.log
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/queue_records/run.sh --selftest 2>&1 | tee $(LOGS)/queue_records_selftest.log
+
 -include flow/post.mk
 
 # SIGN-OFF
-# Every stage to GDS and views, the sign-off command, then the project's own checks on the final design.
-# Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
+# Every stage to GDS and views, then the sign-off command and the project's own checks side by side on two parts of
+# the pinned CPU range: OWN_THREADS cores for the own checks, the rest for the command. Each runs to its end even
+# when the other fails, and the target fails if either did. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+OWN_THREADS ?= 4
+CPU_FIRST := $(firstword $(subst -, ,$(CPUS)))
+CPU_LAST := $(lastword $(subst -, ,$(CPUS)))
+SIGNOFF_THREADS = $(shell expr $(THREADS) - $(OWN_THREADS))
+SIGNOFF_CPUS = $(CPU_FIRST)-$(shell expr $(CPU_FIRST) + $(SIGNOFF_THREADS) - 1)
+OWN_CPUS = $(shell expr $(CPU_FIRST) + $(SIGNOFF_THREADS))-$(CPU_LAST)
+
 signoff: gds views
 	@mkdir -p $(LOGS)
+	@test $(SIGNOFF_THREADS) -ge 1 && test $(CPU_LAST) -ge $(shell expr $(CPU_FIRST) + $(THREADS) - 1) || \
+	  { echo "signoff: CPUS=$(CPUS) must hold THREADS=$(THREADS) cores, more than OWN_THREADS=$(OWN_THREADS)"; exit 1; }
+	$(STAGE_TIME) taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(STAGE_TIME) taskset -c $(OWN_CPUS) $(MAKE) own-checks CPUS=$(OWN_CPUS) THREADS=$(OWN_THREADS) \
+	  > $(LOGS)/own_checks.log 2>&1 || { status=1; echo "signoff: own checks failed, see $(LOGS)/own_checks.log"; }; \
+	wait $$signoff_pid || { status=1; echo "signoff: sign-off command failed, see $(LOGS)/signoff.log"; }; \
+	tail -n 40 $(LOGS)/signoff.log; \
+	scripts/worst_paths.py build/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/worst_paths.log || status=1; \
 	exit $$status
 
 # The project's own checks on the final design, which can also run beside the sign-off command.

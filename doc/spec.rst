@@ -295,11 +295,43 @@ happen only on an advancing edge.
 Release queues
 ~~~~~~~~~~~~~~
 
-A release of a pending run does not stall the lane. Each packer puts its release records into a short queue, and the
-drain writes one byte per cycle into the substream's assembly register while coding goes on. A coder completes at
-most one byte per cycle (at most 5 bits per decision), so on average the drain outruns the coder. A queue fills only
-when a long run is still draining while more records arrive than the queue holds, which random data makes very rare.
-The flush at block end uses the same path.
+A release of a pending run does not stall the lane. Each packer puts its release records into a queue of six
+records, and the drain writes one byte per cycle into the substream's assembly register while coding goes on. A
+record is a first byte and a run of 0xFF or 0x00 bytes. A flush pushes two records at once, the tail record (the
+cached byte and its pending run) and the closing record with the two flush bytes. A coder completes at most one byte
+per cycle (at most 5 bits per decision), so on average the drain outruns the coder, and a queue fills only while a
+long run drains and more records arrive behind it.
+
+The lane stalls when the queue could overflow on the next edge, with room kept for two records while a flush is on
+its way. Stalls were counted with the cycle model of the release queues, drains, staging and lane merge in
+``tests/queue_model`` (run r21). With four records it reproduces the RTL of run r20 cycle for cycle on the workload,
+three stall cycles included. With six it was not compared cycle by cycle, but the RTL then codes a byte in every cycle
+of both lanes' windows on the workload, as the model says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream, both lanes
+     - Stall cycles, six records
+     - Stall cycles, four records
+   * - bench workload, 42,512 bytes
+     - 0
+     - 3 (one event)
+   * - uniformly random bytes in 2,048-byte blocks, 48 MB
+     - 0
+     - 0
+   * - text-like blocks of 256 to 4,096 bytes, 48 MB
+     - 0
+     - 1,228
+
+Long runs come almost only from flush tail records at levels 1 and 2 of text-like blocks, where the bits at those
+levels are always 1 and 0xFF bytes pile up over the whole block (19 bytes at most on the workload, 22 on the
+text-like stream). On the random stream no record carries a run longer than 3 bytes. With six records a stall needs
+a release record with a run of at least 8 bytes, or a flush tail of at least 7, followed by records at the fastest
+rate the coder allows (5 bits on every decision), when staging takes a byte in every cycle. At a block end, when all
+eight substreams close their last beats together and the lane merge holds a drain back, a stall can in principle
+follow a shorter tail, but only behind consecutive 5-bit decisions, which none of the streams above contains (the
+largest shift seen was 3 bits).
 
 Staging and lane merge
 ~~~~~~~~~~~~~~~~~~~~~~

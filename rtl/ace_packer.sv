@@ -22,7 +22,7 @@ module ace_packer (
   output logic       busy
 );
 
-  localparam int DEPTH = 4;   // records per queue, pointers wrap at two bits
+  localparam int DEPTH = 6;   // records per queue
 
   // PARTIAL BYTE
   // The partial byte is held left aligned, with partial_count_q bits in use.
@@ -187,21 +187,27 @@ module ace_packer (
   logic        entry_ones_q   [DEPTH];
   logic [15:0] entry_length_q [DEPTH];
   logic        entry_last_q   [DEPTH];
-  logic [1:0]  head_q;
-  logic [1:0]  tail_q;
-  logic [1:0]  tail_second;
+  logic [2:0]  head_q;
+  logic [2:0]  tail_q;
+  logic [2:0]  tail_second;
   logic [2:0]  count_q;
 
-  assign tail_second = tail_q + 2'd1;
+  function automatic logic [2:0] wrap(input logic [2:0] pointer, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, pointer} + {2'd0, step};
+    return (sum >= 4'(DEPTH)) ? 3'(sum - 4'(DEPTH)) : sum[2:0];
+  endfunction
+
+  assign tail_second = wrap(tail_q, 2'd1);
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (push_first & (tail_q == 2'(entry))) begin
+      if (push_first & (tail_q == 3'(entry))) begin
         entry_first_q[entry]  <= push_first_data;
         entry_ones_q[entry]   <= push_first_ones;
         entry_length_q[entry] <= push_first_length;
         entry_last_q[entry]   <= push_first_last;
-      end else if (push_second & (tail_second == 2'(entry))) begin
+      end else if (push_second & (tail_second == 3'(entry))) begin
         entry_first_q[entry]  <= end_first_q;
         entry_ones_q[entry]   <= 1'b0;
         entry_length_q[entry] <= {8'd0, end_second_q};
@@ -271,12 +277,12 @@ module ace_packer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q  <= 2'd0;
-      tail_q  <= 2'd0;
+      head_q  <= 3'd0;
+      tail_q  <= 3'd0;
       count_q <= 3'd0;
     end else begin
-      head_q  <= head_q + {1'b0, pop};
-      tail_q  <= tail_q + push_count;
+      head_q  <= wrap(head_q, {1'b0, pop});
+      tail_q  <= wrap(tail_q, push_count);
       count_q <= count_next;
     end
   end

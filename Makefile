@@ -257,8 +257,9 @@ signoff: gds views
 own-checks: gds views
 	@mkdir -p $(LOGS)
 	status=0; \
-	scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
-	scripts/scan_shift.sh --selftest $(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory DESIGN=$(if $(filter ace,$(DESIGN)),ace2,ace) synth || status=1; \
+	THREADS=$(THREADS) taskset -c $(CPUS) scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
+	THREADS=$(THREADS) taskset -c $(CPUS) scripts/scan_shift.sh --selftest $(BUILD)/final.v || status=1; \
 	scripts/xprop.sh || status=1; \
 	scripts/xprop.sh $(BUILD)/final.v || status=1; \
 	$(MAKE) vt-share FINAL_DB=$(BUILD)/final.odb || status=1; \
@@ -271,7 +272,8 @@ own-checks: gds views
 	scripts/view_slack.sh --selftest $(LOGS)/12_views_slow.log || status=1; \
 	$(MAKE) check-lef-selftest || status=1; \
 	$(MAKE) random-init || status=1; \
-	$(if $(filter ace2,$(DESIGN)),$(MAKE) coded-rate || status=1;) \
+	$(MAKE) clock-report-routed || status=1; \
+	$(if $(filter ace2,$(DESIGN)),$(MAKE) coded-rate || status=1; $(MAKE) queue-records || status=1;) \
 	exit $$status
 
 clean:

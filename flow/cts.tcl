@@ -134,47 +134,187 @@ read_sdc $::env(BUILD)/flow.sdc
 estimate_parasitics -placement
 
 # CLOCK BALANCE
-# cfg_clk is divided from the source of clk and its edges meet every other clk edge, so its small tree gets
-# delay buffers at its root until the mean arrivals at the registers agree within half a buffer.
-proc mean_arrival {clock} {
+# cfg_clk is divided from the source of clk and its edges meet every other clk edge, so its small tree is delayed at
+# its root until the mean arrivals at the registers agree at both corners.
+# A sixth of the clk insertion delay is wire, which hardly changes between corners, and the estimate gives it too much
+# load. A chain of BUFx4 alone matched clk at SS on estimated wires and came out 30 ps late at SS and 1 ps at FF after
+# routing in run r20. The delay is therefore split between four BUFx12f hops out along the strip and back, which
+# load long wires as the clk trunk does, and BUFx4 buffers at the port. The hop length and the buffer count are solved
+# for the slow and the fast corner together.
+proc mean_arrival {clock property} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $pin $property]}]
     incr count
   }
   expr {$sum / $count}
 }
 
-# The delay buffers go behind the port buffer, which stays the port's only load.
+# Late arrivals are the slow corner's and early ones the fast corner's.
+proc clock_gaps {} {
+  set gaps {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set clk_arrival [mean_arrival clk $property]
+    set config_arrival [mean_arrival cfg_clk $property]
+    lappend gaps [expr {$clk_arrival - $config_arrival}]
+    puts [format "CTS mean arrival %s clk %.1f cfg_clk %.1f ps" [string range $property 8 10] $clk_arrival \
+      $config_arrival]
+  }
+  return $gaps
+}
+
+# The buffers go behind the port buffer, which stays the port's only load. Each one is inserted at the port
+# buffer's output, so the hops are inserted from the tree back.
 set port_box [[$block findBTerm cfg_clk] getBBox]
 set delay_x [expr {([$core xMin] + 4 * $dbu) / double($dbu)}]
 set delay_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set port_buffer [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
-set delay_buffers 0
-set step_delay 0.0
-for {set round 0} {$round < 10} {incr round} {
-  set clk_arrival [mean_arrival clk]
-  set config_arrival [mean_arrival cfg_clk]
-  set gap [expr {$clk_arrival - $config_arrival}]
-  puts [format "CTS mean arrival clk %.1f cfg_clk %.1f ps" $clk_arrival $config_arrival]
-  if {$round > 0} {
-    set step_delay [expr {($config_arrival - $last_arrival) / $added}]
+proc port_load {port_buffer} {
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  if {$gap < max(5.0, $step_delay / 2)} {
-    break
+}
+
+# The hops stay on the port's row, short of the first macro there. Past it the nearest free row lies 16 um lower,
+# and the gap jumps by 30 ps between the two rows, which kept the solver from settling.
+set max_length [expr {([$core xMax] - 10 * $dbu) / double($dbu) - $delay_x}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [[$inst getMaster] isBlock] && [$box yMin] < ($delay_y + 1.0) * $dbu \
+    && [$box yMax] > ($delay_y - 1.0) * $dbu && [$box xMin] > $delay_x * $dbu} {
+    set max_length [expr {min($max_length, [$box xMin] / double($dbu) - $delay_x - 2.0)}]
   }
-  set added [expr {$step_delay > 0 ? max(1, int(0.8 * $gap / $step_delay)) : 1}]
-  for {set index 0} {$index < $added} {incr index} {
+}
+puts [format "CTS cfg_clk hops at most %.1f um" $max_length]
+
+set hop_length [expr {min(60.0, $max_length)}]
+set far_hops {}
+for {set index 3} {$index >= 0} {incr index -1} {
+  set x [expr {$index % 2 == 0 ? $delay_x + $hop_length : $delay_x}]
+  set net [[[$port_buffer findITerm Y] getNet] getName]
+  insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $delay_y] \
+    -buffer_name cfg_clk_delay_hop_$index
+  if {$index % 2 == 0} {
+    lappend far_hops [port_load $port_buffer]
+  }
+}
+
+# Legalization moved the far hops up to 8 um off the asked spot, as far as the register file beside the strip, which
+# took 11 ps off cfg_clk. They are fixed instead on the nearest rows that reach the spot, and the cells there make way.
+proc place_hops {instances x y length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {round(($x + $length) * $dbu)}]
+  set width [[[lindex $instances 0] getMaster] getWidth]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![string match cfg_clk_delay* [$inst getName]]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] + $dbu > $target || $target + $width + $dbu > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach other $fixed {
+      if {[$other xMin] < $target + $width + $dbu && [$other xMax] > $target - $dbu && [$other yMin] < [$box yMax] \
+        && [$other yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend rows [list [expr {abs([$box yMin] - $y * $dbu)}] $row]
+    }
+  }
+  set rows [lsort -real -index 0 $rows]
+  foreach inst $instances entry [lrange $rows 0 [expr {[llength $instances] - 1}]] {
+    set row [lindex $entry 1]
+    lassign [$row getOrigin] row_x row_y
+    set site [$row getSpacing]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$row_x + ($target - $row_x) / $site * $site}] $row_y
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach inst $instances {
+    set sum [expr {$sum + [lindex [$inst getLocation] 0] / double($dbu) - $x}]
+  }
+  expr {$sum / [llength $instances]}
+}
+
+proc add_delay_buffers {port_buffer count x y} {
+  global delay_buffers
+  for {set index 0} {$index < $count} {incr index} {
     set net [[[$port_buffer findITerm Y] getNet] getName]
-    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list $delay_x $delay_y] \
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
       -buffer_name cfg_clk_delay_$delay_buffers
     incr delay_buffers
   }
-  set last_arrival $config_arrival
+  detailed_placement
   estimate_parasitics -placement
 }
-puts "CTS cfg_clk delay buffers $delay_buffers"
+
+# Steps per BUFx4 and per um of hop come from the first rounds and are refined by secant on the way.
+set hop_length [place_hops $far_hops $delay_x $delay_y $hop_length]
+set delay_buffers 0
+set gaps [clock_gaps]
+add_delay_buffers $port_buffer 1 $delay_x $delay_y
+set next [clock_gaps]
+set buffer_step [lmap before $gaps after $next {expr {$before - $after}}]
+set gaps $next
+set last_length $hop_length
+
+set probe_length [expr {$max_length > $hop_length + 5.0 ? min(90.0, $max_length) : $hop_length - 20.0}]
+set hop_length [place_hops $far_hops $delay_x $delay_y $probe_length]
+set next [clock_gaps]
+set length_step [lmap before $gaps after $next {expr {($before - $after) / ($hop_length - $last_length)}}]
+set gaps $next
+for {set round 0} {$round < 10} {incr round} {
+  lassign $gaps slow_gap fast_gap
+  if {abs($slow_gap) < 3.0 && abs($fast_gap) < 3.0} {
+    break
+  }
+  lassign $buffer_step slow_buffer fast_buffer
+  lassign $length_step slow_length fast_length
+  set determinant [expr {$slow_buffer * $fast_length - $slow_length * $fast_buffer}]
+  set count [expr {max(0, round(($slow_gap * $fast_length - $slow_length * $fast_gap) / $determinant))}]
+  set slow_rest [expr {$slow_gap - $count * $slow_buffer}]
+  set fast_rest [expr {$fast_gap - $count * $fast_buffer}]
+  set change [expr {($slow_length * $slow_rest + $fast_length * $fast_rest) / ($slow_length ** 2 + $fast_length ** 2)}]
+  set new_length [expr {min($max_length, max(10.0, $hop_length + $change))}]
+  if {$count > 0} {
+    add_delay_buffers $port_buffer $count $delay_x $delay_y
+  }
+  set new_length [place_hops $far_hops $delay_x $delay_y $new_length]
+  set change [expr {$new_length - $hop_length}]
+  set hop_length $new_length
+  set next [clock_gaps]
+  if {abs($change) > 1.0} {
+    set length_step [lmap before $gaps after $next buffer $buffer_step {
+      expr {($before - $after - $count * $buffer) / $change}
+    }]
+  }
+  set gaps $next
+  puts [format "CTS cfg_clk hop %.1f um, delay buffers %d" $hop_length $delay_buffers]
+}
+puts [format "CTS cfg_clk delay buffers %d, hops 4 of %.1f um" $delay_buffers $hop_length]
+
+# The balance cells stay where they were measured through the later legalizations.
+foreach inst [$block getInsts] {
+  if {[string match cfg_clk_delay* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -189,6 +329,7 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
+clock_gaps
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
 report_worst_slack -max -digits 1

@@ -6,7 +6,7 @@ VIEW_MODES := func shift
 MODE_SDC := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 VIEWS := $(BUILD)/views
 
-.PHONY: scan cts grt route extract eco final gds views clock-report drop-map loops-routed final-picture post abstract \
+.PHONY: scan cts grt route extract eco final gds views clock-report clock-report-routed drop-map loops-routed final-picture post abstract \
 	check-lef-selftest pin-map pins-selftest driver-range
 
 post: gds views
@@ -188,6 +188,12 @@ loops-routed: $(BUILD)/final.odb $(VIEWS)/ace.lef $(BUILD)/loop_report_routed.tc
 DRIVER_JOBS ?= 7
 driver-range: $(BUILD)/final.odb $(VIEWS)/ace.lef
 	scripts/driver_range.sh $(BUILD) $(BUILD)/driver_range $(DRIVER_JOBS) 2>&1 | tee $(LOGS)/driver_range.log
+
+# Clock arrivals and the worst paths between clk and cfg_clk on the extracted layout, one session per corner.
+clock-report-routed:
+	@test -f $(BUILD)/final.odb && test -f $(VIEWS)/ace_slow.spef
+	$(foreach corner,$(VIEW_CORNERS),CLOCK_DB=$(BUILD)/final.odb CLOCK_SDC=$(FLOW_SDC) CLOCK_CORNER=$(corner) \
+	  CLOCK_SPEF=$(VIEWS)/ace_$(corner).spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$(corner).log &&) true
 
 final-picture: $(BUILD)/final.def
 	klayout -zz -rd layout_file=$< -rd image=$(BUILD)/final.png -r flow/picture.py

@@ -9,7 +9,6 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 MARGIN = 16
-CHAINS = 8
 
 
 def blank(match):
@@ -357,15 +356,15 @@ def latency(elements):
 
 
 # STIMULUS
-def stimulus(longest):
+def stimulus(longest, chains):
     phase = longest + MARGIN
     generator = random.Random(2718)
-    walking = [1 << (cycle % CHAINS) for cycle in range(phase)]
-    noise = [generator.getrandbits(CHAINS) for _ in range(phase)]
+    walking = [1 << (cycle % chains) for cycle in range(phase)]
+    noise = [generator.getrandbits(chains) for _ in range(phase)]
     return walking + noise
 
 
-def bench(netlist, cycles):
+def bench(netlist, cycles, chains):
     held = {"clk": "test_clock", "cfg_clk": "test_clock", "scan_en": "1'b1", "rst_n": "1'b1",
             "cfg_rst_n": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
     connections = []
@@ -405,7 +404,7 @@ module ace_scan_tb;
   end
 
 endmodule
-""" % (CHAINS - 1, CHAINS - 1, CHAINS - 1, cycles - 1, ",\n".join(connections), cycles)
+""" % (chains - 1, chains - 1, chains - 1, cycles - 1, ",\n".join(connections), cycles)
 
 
 def prepare(arguments):
@@ -418,15 +417,16 @@ def prepare(arguments):
     missing = [port for port in ("clk", "cfg_clk", "scan_en", "scan_in", "scan_out") if port not in netlist.ports]
     if missing:
         print("FAIL netlist: ports %s are missing" % " ".join(missing))
+    width = arguments.chains
     for port in ("scan_in", "scan_out"):
-        if port in netlist.ports and netlist.ranges.get(port) != (CHAINS - 1, 0):
+        if port in netlist.ports and netlist.ranges.get(port) != (width - 1, 0):
             print("FAIL netlist: %s is declared %s, not [%d:0] for %d chains" % (
-                port, "[%d:%d]" % netlist.ranges[port] if port in netlist.ranges else "one bit wide", CHAINS - 1,
-                CHAINS))
+                port, "[%d:%d]" % netlist.ranges[port] if port in netlist.ranges else "one bit wide", width - 1,
+                width))
     tracer = Tracer(netlist)
     chains = []
     placed = {}
-    for index in range(CHAINS):
+    for index in range(width):
         elements, problem = tracer.chain(index)
         if problem:
             # A broken chain is traced from scan_out only, so its part is put in shift order for the crossings.
@@ -498,11 +498,20 @@ def prepare(arguments):
     else:
         print("PASS coverage: all %d flops are scan flops on exactly one chain" % len(flops))
 
+    # LEVEL
+    # The flop count comes from the synthesis report of the level, so a netlist of the other level fails here.
+    if len(flops) != arguments.flops:
+        print("FAIL level: the netlist has %d flops, but synthesis of %s gave %d" % (
+            len(flops), arguments.level, arguments.flops))
+    else:
+        print("PASS level: the netlist has the %d flops that synthesis of %s gave" % (len(flops), arguments.level))
+
     longest = max([chain["latency"] or 0 for chain in chains] + [len(chain["elements"]) for chain in chains])
-    pattern = stimulus(longest)
-    (work / "stimulus.mem").write_text("".join(format(value, "0%db" % CHAINS) + "\n" for value in pattern))
-    (work / "ace_scan_tb.sv").write_text(bench(netlist, len(pattern)))
-    (work / "chains.json").write_text(json.dumps({"cycles": len(pattern), "chains": chains}, indent=1))
+    pattern = stimulus(longest, width)
+    (work / "stimulus.mem").write_text("".join(format(value, "0%db" % width) + "\n" for value in pattern))
+    (work / "ace_scan_tb.sv").write_text(bench(netlist, len(pattern), width))
+    (work / "chains.json").write_text(json.dumps({"cycles": len(pattern), "width": width, "chains": chains},
+                                                 indent=1))
 
 
 # COMPARISON
@@ -512,16 +521,17 @@ def compare(arguments):
     pattern = [line.strip() for line in (work / "stimulus.mem").read_text().split()]
     observed = [line.strip() for line in (work / "scan_out.txt").read_text().split()]
     cycles = record["cycles"]
+    width = record["width"]
     if len(observed) != cycles:
         print("FAIL simulation: %d of %d scan_out samples were written" % (len(observed), cycles))
         return
     phase = cycles // 2
 
     def bit(word, index):
-        return word[CHAINS - 1 - index]
+        return word[width - 1 - index]
 
-    sent = ["".join(bit(word, index) for word in pattern) for index in range(CHAINS)]
-    seen = ["".join(bit(word, index) for word in observed) for index in range(CHAINS)]
+    sent = ["".join(bit(word, index) for word in pattern) for index in range(width)]
+    seen = ["".join(bit(word, index) for word in observed) for index in range(width)]
     flipped = [text.translate(str.maketrans("01", "10")) for text in sent]
 
     def mismatches(index, delay, inverted):
@@ -569,7 +579,7 @@ def breakage(arguments):
     directions = read_directions(arguments.models)
     netlist = Netlist(arguments.netlist, directions)
     tracer = Tracer(netlist)
-    for index in range(CHAINS):
+    for index in range(arguments.chains):
         elements, problem = tracer.chain(index)
         flops = [element["name"] for element in elements if element["kind"] == "scan_flop"]
         if arguments.mode in ("latch", "latch_clock"):
@@ -627,12 +637,16 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("prepare")
+    command.add_argument("--chains", type=int, required=True)
+    command.add_argument("--flops", type=int, required=True)
+    command.add_argument("--level", required=True)
     command.add_argument("netlist")
     command.add_argument("work")
     command.add_argument("models", nargs="+")
     command = commands.add_parser("compare")
     command.add_argument("work")
     command = commands.add_parser("break")
+    command.add_argument("--chains", type=int, required=True)
     command.add_argument("mode", choices=("tie", "swap", "enable", "latch", "latch_clock"))
     command.add_argument("netlist")
     command.add_argument("output")

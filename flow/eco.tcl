@@ -15,6 +15,10 @@ read_sdc $::env(BUILD)/undriven.sdc
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [$inst getMaster]
+}
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -136,7 +140,9 @@ set antennas_before [ant::antenna_violation_count]
 global_route -start_incremental
 
 # Extracted wires load some wide nets more than the estimate did, so slew and load are repaired first.
-repair_design
+# The 13 % slew margin covers nets that the router forms again below without a repair. In run r20 two such nets
+# (fanout 48 and 86) came back with 12 % more slew at their far pins, and one passed the limit at sign-off.
+repair_design -slew_margin 13
 puts "ECO slew and load misses after repair [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
 set setup_margin 5
 set hold_margin 5
@@ -227,9 +233,69 @@ puts "ECO nets rerouted for pins on gcell lines $edge"
 # does not meet, so it is allowed here.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
+# PIN ACCESS OF NEW CELLS
+# The routed database keeps the access points of every cell it was routed with, so pin access is run again only
+# if a new or swapped cell has no placed twin, the same master in the same orientation at the same offset to the
+# M1-M3 tracks, to take its access points from. The router stops on a cell that has none.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set period_x 1
+set period_y 1
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] ni {M1 M2 M3}} continue
+  foreach axis {x y} coords [list [$grid getGridX] [$grid getGridY]] {
+    for {set i 1} {$i < [llength $coords]} {incr i} {
+      set step [expr {[lindex $coords $i] - [lindex $coords $i-1]}]
+      set period [set period_$axis]
+      set period_$axis [expr {$period / [gcd $period $step] * $step}]
+    }
+  }
+}
+proc twin_key {inst period_x period_y} {
+  lassign [$inst getLocation] x y
+  list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % $period_x}] [expr {$y % $period_y}]
+}
+set twins [dict create]
+set orphans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set name [$inst getName]
+  set key [twin_key $inst $period_x $period_y]
+  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [$inst getMaster]} {
+    if {[$inst getPinAccessIdx] >= 0 && ![dict exists $twins $key]} {
+      dict set twins $key $inst
+    }
+  } else {
+    lappend orphans $inst $key
+  }
+}
+set pin_access {-no_pin_access}
+foreach {inst key} $orphans {
+  if {![dict exists $twins $key]} {
+    puts "ECO no placed twin of [$inst getName] ($key), pin access is run again"
+    set pin_access {}
+    break
+  }
+}
+if {[llength $pin_access]} {
+  foreach {inst key} $orphans {
+    set twin [dict get $twins $key]
+    $inst setPinAccessIdx [$twin getPinAccessIdx]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+      foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+        $iterm setAccessPoint [$point getMPin] $point
+      }
+    }
+  }
+  puts "ECO cells given the pin access of a twin [expr {[llength $orphans] / 2}]"
+}
+
 # DETAILED ROUTE
-# pin_access is left out. Run in this session it left the database without a single wire, and the detailed
-# router then routed the whole block again.
 set kept [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -237,7 +303,7 @@ foreach net [$block getNets] {
     dict set kept [$net getName] [list [$wire length] [$wire count]]
   }
 }
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route {*}$pin_access -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/eco_antennas.log
 set antennas [ant::antenna_violation_count]
@@ -273,6 +339,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $reports/eco.spef
 }
 report_corners extracted
+
+# The router forms some nets again, so slew and load are checked once more on the extracted wires.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO extracted slew and load misses $electrical"
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 2 -digits 1 > $reports/eco_hold.rpt
 report_tns -digits 1

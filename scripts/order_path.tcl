@@ -24,7 +24,10 @@ if {![llength $paths]} {
   puts "ORDER no timed path from u_regs to u_input"
   exit 1
 }
-report_checks -from $from -to $to -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+
+# The path ends are read before report_checks, which frees them (a segmentation fault in run r22's placement).
 set worst [lindex $paths 0]
-puts [format "ORDER worst slack %.1f ps from %s to %s" [get_property $worst slack] \
+set summary [format "ORDER worst slack %.1f ps from %s to %s" [get_property $worst slack] \
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+report_checks -from $from -to $to -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+puts $summary

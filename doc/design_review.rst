@@ -200,8 +200,9 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - minor
      - The limits hold the block-change loss at zero cycles, and the project counts the coded rate at the coders.
      - ``tests/coded_rate/run.sh``, bench ``+test=rates``
-     - fail. 1,799.8 MB/s at the coders against 1,803 MB/s at the bench, from three stall cycles of lane 0's level 1
-       release queue. The block-change loss is 0 cycles.
+     - pass. 1,800.1 MB/s at the coders with the release queue of six records (run r21), both lanes coding a byte
+       in every cycle of their windows. Run r20 read 1,799.8 MB/s, from three stall cycles of lane 0's level 1
+       release queue of four records. The block-change loss is 0 cycles.
    * - l
      - A stage on lane 1's order bit would let a lane 1 block accepted at the first ``clk`` edge after BVALID take the
        old order while lane 0 takes the new one.

@@ -1039,10 +1039,11 @@ counts the bytes at the coders, over the window from the first byte coded on eit
    * - bench throughput, bytes at acceptance
      - 1,803 MB/s
    * - coded rate, bytes at the coders
-     - 1,799.8 MB/s (42,512 bytes in 21,260 cycles)
+     - 1,800.1 MB/s (42,512 bytes in 21,257 cycles)
    * - block change loss, bench
      - 0 cycles
 
-The coded rate is 0.4 MB/s short of 1,800. Lane 1 codes a byte in every cycle of its window. Lane 0 starts one cycle
-later and stalls for three cycles (cycles 3,464 to 3,466), when the release queue of its level 1 packer asks for a
-stall. Counted over each lane's own window, the two lanes carry 899.97 and 900.09 MB/s.
+Both lanes code a byte in every cycle of their own windows (21,256 bytes in 21,256 cycles each), with the release
+queue of six records (run r21). Lane 0 starts one cycle after lane 1, so the common window holds one cycle more than
+either lane needs. With the queue of four records of run r20, lane 0 stalled for three cycles (cycles 3,464 to
+3,466) and the rate was 1,799.8 MB/s. The rate is computed at the constraints' period of 1.111 ns.

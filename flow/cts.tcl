@@ -178,24 +178,23 @@ proc port_load {port_buffer} {
   }
 }
 
-# The hops stay on the port's row, short of the first macro there. Past it the nearest free row lies 16 um lower,
-# and the gap jumps by 30 ps between the two rows, which kept the solver from settling.
-set max_length [expr {([$core xMax] - 10 * $dbu) / double($dbu) - $delay_x}]
+# The hops run along a row below every macro, so that any hop length has a free spot. On the port's row the register
+# files leave only short free spans, and the gap jumped by 30 ps between two rows that the far hops could reach.
+set hop_y $delay_y
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isFixed] && [[$inst getMaster] isBlock] && [$box yMin] < ($delay_y + 1.0) * $dbu \
-    && [$box yMax] > ($delay_y - 1.0) * $dbu && [$box xMin] > $delay_x * $dbu} {
-    set max_length [expr {min($max_length, [$box xMin] / double($dbu) - $delay_x - 2.0)}]
+  if {[[$inst getMaster] isBlock]} {
+    set hop_y [expr {min($hop_y, [[$inst getBBox] yMin] / double($dbu) - 2.0)}]
   }
 }
-puts [format "CTS cfg_clk hops at most %.1f um" $max_length]
+set max_length [expr {([$core xMax] - 10 * $dbu) / double($dbu) - $delay_x}]
+puts [format "CTS cfg_clk hops at y %.1f um, at most %.1f um long" $hop_y $max_length]
 
-set hop_length [expr {min(60.0, $max_length)}]
+set hop_length 60.0
 set far_hops {}
 for {set index 3} {$index >= 0} {incr index -1} {
   set x [expr {$index % 2 == 0 ? $delay_x + $hop_length : $delay_x}]
   set net [[[$port_buffer findITerm Y] getNet] getName]
-  insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $delay_y] \
+  insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $hop_y] \
     -buffer_name cfg_clk_delay_hop_$index
   if {$index % 2 == 0} {
     lappend far_hops [port_load $port_buffer]
@@ -265,7 +264,7 @@ proc add_delay_buffers {port_buffer count x y} {
 }
 
 # Steps per BUFx4 and per um of hop come from the first rounds and are refined by secant on the way.
-set hop_length [place_hops $far_hops $delay_x $delay_y $hop_length]
+set hop_length [place_hops $far_hops $delay_x $hop_y $hop_length]
 set delay_buffers 0
 set gaps [clock_gaps]
 add_delay_buffers $port_buffer 1 $delay_x $delay_y
@@ -275,7 +274,7 @@ set gaps $next
 set last_length $hop_length
 
 set probe_length [expr {$max_length > $hop_length + 5.0 ? min(90.0, $max_length) : $hop_length - 20.0}]
-set hop_length [place_hops $far_hops $delay_x $delay_y $probe_length]
+set hop_length [place_hops $far_hops $delay_x $hop_y $probe_length]
 set next [clock_gaps]
 set length_step [lmap before $gaps after $next {expr {($before - $after) / ($hop_length - $last_length)}}]
 set gaps $next
@@ -295,7 +294,7 @@ for {set round 0} {$round < 10} {incr round} {
   if {$count > 0} {
     add_delay_buffers $port_buffer $count $delay_x $delay_y
   }
-  set new_length [place_hops $far_hops $delay_x $delay_y $new_length]
+  set new_length [place_hops $far_hops $delay_x $hop_y $new_length]
   set change [expr {$new_length - $hop_length}]
   set hop_length $new_length
   set next [clock_gaps]

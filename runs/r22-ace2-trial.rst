@@ -120,6 +120,83 @@ That is an expectation. The extracted figures come from the release run.
 The rest of the stage was as in r20: 1,042 hold buffers (1,072 in r20), setup +22.5 ps and hold +4.6 ps. The scan
 stage before it placed 19 lock-up latches on the eight chains (1,439 or 1,440 flops each).
 
+Slew miss of run r20
+--------------------
+
+Sign-off of run r20 found 11 pins over the 320 ps slew limit at SS, all on one net, while the ECO stage had seen no
+miss. The net is ``g_lane1.u_lane1/g_substream[2].u_staging/net1520``: a BUFx6f (``place1520``) that placement
+repair put behind a NOR3x1, with 86 loads on 86.1 um of wire in the routed database and 88.2 um after the ECO. The
+ECO ripped it up for its rule on pins at gcell lines, although none of its pins had changed, and the router laid it
+out again.
+
+``scripts/slew_gap.tcl`` lists every pin above a floor with its net's driver, fanout, wire length and capacitance in
+the ECO's timing setup. Read on the three sets of parasitics of r20, the worst pin ``_0891_/B`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics, slow corner, the ECO's constraints
+     - Net capacitance
+     - Slew at ``_0891_/B``
+   * - routed database, which the ECO repaired on
+     - 78.01 fF
+     - 304.70 ps
+   * - the ECO's own extraction of its result
+     - 78.35 fF
+     - 323.52 ps
+   * - sign-off's SPEF at SS
+     - 78.35 fF
+     - 323.52 ps
+
+Over every pin above 250 ps, the ECO's extraction and sign-off's read the same slew on both levels (ratio 1.0000
+over 82 pins of ``ace`` r18 and 401 of ``ace2`` r20), and sign-off writes one SPEF for all three corners. The gap lies
+between the database that the ECO repairs on and its own result: up to 1.0042 on ``ace`` r18, and 1.1195 and 1.0744
+on the two ``ace2`` nets that the router formed again (fanout 48 and 86), every other net at most 1.0017. The ECO
+repaired slew on the first and never read it on the second.
+
+The ECO now repairs with a slew margin of 13%. A pin must start at or below 320 / 1.1195 = 285.8 ps to end under the
+limit, and 2% more covers the capacitance shifts of neighbouring nets (at most 0.6% seen), which gives 280 ps, a
+12.5% margin, rounded up. On r20's routed database the repair with this margin added 10 buffers on 10 nets, among
+them ``net1520``, and left no pin above 280 ps in the ECO's view, with setup unchanged (+18.42 ps) and the same 107
+hold buffers. After its final extraction the ECO counts slew and load misses again and writes them to
+``eco_electrical.rpt``. All 20 nets above 250 ps in ``ace2`` are buffer-driven with fanout 22 to 86 on 43 to 125 um
+of wire, most from placement repair. A fanout limit at placement would form them better, but it was not tried, so
+placement is unchanged.
+
+ECO route
+---------
+
+The ECO's ``detailed_route`` ran pin access over the whole block and then every search-and-repair iteration. This
+router has no mode that limits the iterations to a region, and with wires already in the database it leaves kept
+nets alone in its first iterations, as before. Pin access can be skipped (``-no_pin_access``), but the new and
+swapped cells then have no access points and the router stops in guide processing. The ECO now gives each new or
+swapped cell the access points of a placed twin, a cell of the same master in the same orientation at the same
+offset to the M1-M3 tracks, and runs pin access over the block only if some cell has no twin. On a copy of r18's
+ECO (86 cells added, 1 resized, 267 nets rerouted, 4 threads) this gave::
+
+    ECO cells given the pin access of a twin 86
+
+.. list-table::
+   :header-rows: 1
+
+   * - r18 ECO route
+     - Pin access
+     - Violations after iterations 0 to 5
+     - Slack after extraction, SS setup / FF hold
+   * - as released, 8 threads
+     - 5 min 6 s, 40 min 43 s of processor time
+     - 646, 175, 127, 1, 1, 0
+     - +32.79 / +5.15 ps
+   * - twins' access points, 4 threads
+     - not run
+     - 646, 175, 127, 1, 1, 0
+     - +32.79 / +5.15 ps
+
+The result is the same route. The saving is pin access alone, about 5 minutes at 8 threads on ``ace`` and 6.5 on
+``ace2``. Iterations 0 and 1 still visit every window of the die. Whether the rule on pins at gcell lines is still
+needed with access points from the database was not tried. Dropping it would leave the 94 (r18) to 200 (r20)
+unchanged nets that it rips up, and with them the cause of r20's slew miss.
+
 Not done here
 -------------
 

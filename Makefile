@@ -139,6 +139,10 @@ PLACED_DB := $(BUILD)/5_1_global_place.odb
 FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 FINAL_DB ?= $(BUILD)/5_place.odb
 
+# A row of tb/pending with the key check_floorplan lists its misses as LEVEL:ITEM words.
+export FLOORPLAN_MISSES := $(shell awk '$$1 == "check_floorplan" { for (i = 2; i <= NF; i++) { word = $$i; \
+  sub(/[,;.]$$/, "", word); if (split(word, part, ":") == 2 && part[1] == "$(DESIGN)") print part[2] } }' tb/pending)
+
 check-floorplan: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 

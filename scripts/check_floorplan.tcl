@@ -27,9 +27,21 @@ set orientations {
 set west_ports {clk cfg_clk rst_n cfg_rst_n s_axil_* scan_*}
 
 # REPORTING
+# Items that tb/pending lists as misses of this level (FLOORPLAN_MISSES) print MISS and do not fail the check, but
+# each of them must still miss, so that a row is removed once its item passes.
 set failures 0
+set listed_misses [setting FLOORPLAN_MISSES ""]
+set missed {}
 proc pass {item text} { puts "PASS $item: $text" }
-proc fail {item text} { incr ::failures; puts "FAIL $item: $text" }
+proc fail {item text} {
+  if {$item in $::listed_misses} {
+    lappend ::missed $item
+    puts "MISS $item: $text (listed in tb/pending)"
+    return
+  }
+  incr ::failures
+  puts "FAIL $item: $text"
+}
 proc skip {item text} { puts "NOT CHECKED $item: $text" }
 proc um {dbu} { format %.3f [ord::dbu_to_microns $dbu] }
 
@@ -577,8 +589,17 @@ if {[dict size $shapes]} {
 }
 
 # VERDICT
+foreach item $listed_misses {
+  if {$item ni $missed} {
+    fail listed "$item is listed as a miss in tb/pending but passes, so its row must be removed"
+  }
+}
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED ($failures failures)"
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+if {[llength $missed]} {
+  puts "FLOORPLAN CHECK PASSED with [llength $missed] listed misses ([join [lsort -unique $missed] {, }])"
+} else {
+  puts "FLOORPLAN CHECK PASSED"
+}

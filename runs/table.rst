@@ -249,3 +249,23 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 10,829 (cells)
      - r20-ace2-first-pass
+   * - r21, release queue of six records (RTL, ``ace2`` bench and coded rate, ``ace`` bench with mutants)
+     - 9395c69
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - r21-release-queue
+   * - r22, trial of the fixes, ``ace2`` through the clock tree
+     - 9395c69 to 7bb2882
+     - clock tree (``ace2``), placement (``ace``)
+     - +22.5
+     - 0
+     - +4.6 (flow session)
+     -
+     -
+     - 12,712 (``ace2`` placed design area)
+     - r22-ace2-trial

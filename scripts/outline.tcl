@@ -18,9 +18,10 @@ foreach file [list $placed_db $floorplan_db] {
   }
 }
 
-proc run_check {placed floorplan} {
+proc run_check {placed floorplan {misses ""}} {
   set ::env(PLACED_DB) $placed
   set ::env(FLOORPLAN_DB) $floorplan
+  set ::env(FLOORPLAN_MISSES) $misses
   catch { exec openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl 2>@1 } output
   return $output
 }
@@ -28,11 +29,15 @@ proc run_check {placed floorplan} {
 proc report_items {label output wanted} {
   set ok 1
   foreach item {utilization outline} {
-    set line [lindex [regexp -line -inline -- "^(PASS|FAIL) $item: .*" $output] 0]
+    set line [lindex [regexp -line -inline -- "^(PASS|FAIL|MISS) $item: .*" $output] 0]
+    set accepted [list $wanted]
+    if {$wanted eq "PASS" && $item in $::listed_misses} {
+      set accepted MISS
+    }
     if {$line eq ""} {
       puts "FAIL $label $item: check_floorplan.tcl printed no verdict for $item"
       set ok 0
-    } elseif {![string match "$wanted *" $line]} {
+    } elseif {[lindex $line 0] ni $accepted} {
       puts "FAIL $label $item: expected $wanted, got '$line'"
       set ok 0
     } else {
@@ -43,7 +48,10 @@ proc report_items {label output wanted} {
 }
 
 # UNCHANGED DATABASES
-set passed [report_items clean [run_check $placed_db $floorplan_db] PASS]
+# An item that tb/pending lists as a miss must print MISS here. The reshaped copies are checked with no listed
+# misses, so that they still fail outright.
+set listed_misses [setting FLOORPLAN_MISSES ""]
+set passed [report_items clean [run_check $placed_db $floorplan_db $listed_misses] PASS]
 
 # RESHAPED CORE
 # The floorplan check reads its databases from files, so the reshaped copies are

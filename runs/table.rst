@@ -269,3 +269,23 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      -
      - 12,712 (``ace2`` placed design area)
      - r22-ace2-trial
+   * - r23, ``ace2`` clean run from 7bb2882
+     - 7bb2882
+     - GDS, views, full sign-off (SIGNOFF FAIL only on two stale pending rows) and own checks
+     - +23.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 11,535 (cells)
+     - r23-r24-release-runs
+   * - r24, ``ace`` clean run from 7bb2882
+     - 7bb2882
+     - GDS, views, full sign-off (SIGNOFF PASS) and own checks
+     - +36.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,940 (cells)
+     - r23-r24-release-runs

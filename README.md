@@ -18,6 +18,17 @@ eight packers (green) and staging buffers (light green), the lane merge (red), t
 stream output pins, configuration registers and reset synchronizers (purple) at the west edge, clock tree (black)
 and fill (pale grey).
 
+## State at this commit
+
+Runs r23 (``ace2``) and r24 (``ace``) rebuilt both levels from empty build folders at commit 7bb2882, with the release
+queue of six records (run r21). ``ace`` gave SIGNOFF PASS (29 checks). ``ace2`` gave SIGNOFF FAIL with 28 checks passing,
+where electrical failed only on two pending rows for slew that no longer failed anything, and those rows are now
+removed. ``ace2``: setup +23.5 ps at SS, hold +4.3 ps at FF, all 16 loops non-negative (+0.046 ns worst), every scan
+chain passes, coded rate 1,800.1 MB/s, ``clk`` and ``cfg_clk`` within 3.4 ps at SS, TT and FF. Neither level has a
+release run yet, so release 2.0 is not recorded and ``ace2`` is not signed off. Open items are in ``tb/pending``
+(utilization at the floorplan of both levels, the surviving control mutant of ``ace2``) and in the record of runs
+r23 and r24.
+
 ## Releases
 
 | Release | Commit | Signed off by | Verdict |

@@ -43,7 +43,7 @@ endef
 COMMON_TCL := flow/libraries.tcl
 
 .PHONY: all synth floorplan macros pdn global_place place picture loops ci-flow ci clean FORCE \
-	check-floorplan check-floorplan-selftest xprop vt-share lanes random-init signoff loops-selftest coded-rate order-path ci-ace ci-ace2 ci-level own-checks queue-model queue-records
+	check-floorplan check-floorplan-selftest xprop vt-share lanes random-init signoff loops-selftest coded-rate order-path ci-ace ci-ace2 ci-level own-checks queue-model queue-records mutant-proof
 all: place
 
 # SYNTHESIS
@@ -187,7 +187,7 @@ ci-ace:
 	$(MAKE) -C model test
 
 ci-ace2:
-	$(MAKE) DESIGN=ace2 THREADS=8 CPUS=7-14 ci-level coded-rate queue-records queue-model
+	$(MAKE) DESIGN=ace2 THREADS=8 CPUS=7-14 ci-level coded-rate queue-records queue-model mutant-proof
 
 # Mutants and coverage run on ace only, because they take most of CI's time.
 CI_CHECKS_ace := lock,design,bench,mutants,coverage
@@ -228,15 +228,23 @@ queue-records:
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/queue_records/run.sh 2>&1 | tee $(LOGS)/queue_records.log
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/queue_records/run.sh --selftest 2>&1 | tee $(LOGS)/queue_records_selftest.log
 
+# The packer must prove equal, output for output, to its variants whose closing records write another ones bit or
+# none, and a packer whose queue entries take a new ones bit on every cycle must fail the same proof.
+mutant-proof:
+	@mkdir -p $(LOGS)
+	taskset -c $(CPUS) tests/mutant_proof/run.sh 2>&1 | tee $(LOGS)/mutant_proof.log
+	taskset -c $(CPUS) tests/mutant_proof/run.sh --selftest 2>&1 | tee $(LOGS)/mutant_proof_selftest.log
+
 -include flow/post.mk
 
 # SIGN-OFF
 # Every stage to GDS and views, then the sign-off command and the project's own checks side by side on two parts of
-# the pinned CPU range: OWN_THREADS cores for the own checks, the rest for the command. Each runs to its end even
-# when the other fails, and the target fails if either did. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# the pinned CPU range: the command takes two thirds of THREADS, rounded up, and the own checks the rest (OWN_THREADS
+# overrides). Each runs to its end even when the other fails, and the target fails if either did. With fewer than
+# three threads the split would starve one side, so the target stops at once. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_THREADS ?= 4
+OWN_THREADS ?= $(shell expr $(THREADS) / 3)
 CPU_FIRST := $(firstword $(subst -, ,$(CPUS)))
 CPU_LAST := $(lastword $(subst -, ,$(CPUS)))
 SIGNOFF_THREADS = $(shell expr $(THREADS) - $(OWN_THREADS))
@@ -245,8 +253,12 @@ OWN_CPUS = $(shell expr $(CPU_FIRST) + $(SIGNOFF_THREADS))-$(CPU_LAST)
 
 signoff: gds views
 	@mkdir -p $(LOGS)
-	@test $(SIGNOFF_THREADS) -ge 1 && test $(CPU_LAST) -ge $(shell expr $(CPU_FIRST) + $(THREADS) - 1) || \
-	  { echo "signoff: CPUS=$(CPUS) must hold THREADS=$(THREADS) cores, more than OWN_THREADS=$(OWN_THREADS)"; exit 1; }
+	@test $(OWN_THREADS) -ge 1 && test $(SIGNOFF_THREADS) -ge 2 && \
+	  test $(CPU_LAST) -eq $(shell expr $(CPU_FIRST) + $(THREADS) - 1) || \
+	  { echo "signoff: THREADS=$(THREADS) on CPUS=$(CPUS) gives the sign-off command $(SIGNOFF_THREADS) and the own" \
+	    "checks $(OWN_THREADS); it needs at least 2 and 1, on a range of exactly THREADS cores"; exit 1; }
+	@echo "signoff: the sign-off command on CPUs $(SIGNOFF_CPUS) ($(SIGNOFF_THREADS) threads)," \
+	  "own checks on CPUs $(OWN_CPUS) ($(OWN_THREADS) threads)"
 	$(STAGE_TIME) taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
 	status=0; \
@@ -277,7 +289,7 @@ own-checks: gds views
 	$(MAKE) check-lef-selftest || status=1; \
 	$(MAKE) random-init || status=1; \
 	$(MAKE) clock-report-routed || status=1; \
-	$(if $(filter ace2,$(DESIGN)),$(MAKE) coded-rate || status=1; $(MAKE) queue-records || status=1;) \
+	$(if $(filter ace2,$(DESIGN)),$(MAKE) coded-rate || status=1; $(MAKE) queue-records || status=1; $(MAKE) mutant-proof || status=1;) \
 	exit $$status
 
 clean:

@@ -21,6 +21,24 @@ foreach inst [$block getInsts] {
 }
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# REPAIR MASTERS WITH TWINS
+# A new cell takes its access points from a placed cell of its master (see PIN ACCESS OF NEW CELLS below). A master
+# placed fewer than 20 times may lack one in some orientation and track offset, and a single such cell makes the
+# router run pin access over the whole block, so repairs use only masters placed at least that often.
+set placed_count [dict create]
+foreach inst [$block getInsts] {
+  dict incr placed_count [[$inst getMaster] getName]
+}
+set rare {}
+foreach cell [get_lib_cells *] {
+  set name [get_name $cell]
+  if {![dict exists $placed_count $name] || [dict get $placed_count $name] < 20} {
+    lappend rare $cell
+  }
+}
+set_dont_use $rare
+puts "ECO repair masters barred for fewer than 20 placed cells [llength [lsort -unique [lmap cell $rare {get_name $cell}]]]"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 

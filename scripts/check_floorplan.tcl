@@ -10,8 +10,15 @@ set settings_files [setting FLOW_SETTINGS {flow/settings.tcl flow/floorplan.tcl}
 set chains_required [setting SCAN_STITCHED 0]
 
 # TARGETS
+# Each outline was sized at 53% starting utilization and is fixed from then on: ace at its RTL freeze, ace2 at its
+# first floorplan (run r20). Cells added by a later recorded change go inside it, so the utilization at the
+# floorplan is printed as a figure, and the outline is held to the frozen sizes.
+set level [setting DESIGN ""]
+set frozen {
+  ace  {core {218.484 54.000} die {222.804 58.320} rows 200 starting 53.14 sized_by {the RTL freeze}}
+  ace2 {core {304.074 75.870} die {308.394 80.190} rows 281 starting 52.99 sized_by {run r20}}
+}
 set target_utilization 53.0
-set utilization_tolerance 1.0
 set target_aspect 4.0
 set aspect_tolerance 0.02
 set narrowest_channel 14.0
@@ -103,15 +110,38 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core_area [expr {double([$floorplan_core dx]) * [$floorplan_core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set text [format "%.2f%% of the core at the floorplan (target %.0f%% within %.0f point)" $utilization $target_utilization $utilization_tolerance]
-if {abs($utilization - $target_utilization) <= $utilization_tolerance} { pass utilization $text } else { fail utilization $text }
+if {![dict exists $frozen $level]} {
+  fail utilization "DESIGN is '$level', which names no level with a frozen outline"
+} else {
+  puts [format "FIGURE utilization: %.2f%% of the core at the floorplan; the outline was sized at %.2f%% by %s" \
+    $utilization [dict get $frozen $level starting] [dict get $frozen $level sized_by]]
+}
 odb::dbDatabase_destroy $floorplan
 
 # OUTLINE
 set aspect [expr {double([$core dx]) / [$core dy]}]
-set text [format "core %s x %s um, %.3f:1, die %s x %s um (target %.0f:1 within %.0f%%)" [um [$core dx]] [um [$core dy]] $aspect \
-  [um [$die dx]] [um [$die dy]] $target_aspect [expr {100 * $aspect_tolerance}]]
-if {abs($aspect / $target_aspect - 1) <= $aspect_tolerance} { pass outline $text } else { fail outline $text }
+# Rows are cut around the macros, so they count by their distinct heights in the core.
+set rows [llength [lsort -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]]
+set text [format "core %s x %s um, %.3f:1, die %s x %s um, %d rows" [um [$core dx]] [um [$core dy]] $aspect \
+  [um [$die dx]] [um [$die dy]] $rows]
+set outline_faults {}
+if {[dict exists $frozen $level]} {
+  foreach {name box} [list core $core die $die] {
+    lassign [dict get $frozen $level $name] width height
+    if {[$box dx] != [ord::microns_to_dbu $width] || [$box dy] != [ord::microns_to_dbu $height]} {
+      lappend outline_faults "$name is not the frozen $width x $height um"
+    }
+  }
+  if {$rows != [dict get $frozen $level rows]} {
+    lappend outline_faults "the frozen core has [dict get $frozen $level rows] rows"
+  }
+} else {
+  lappend outline_faults "DESIGN is '$level', which names no level with a frozen outline"
+}
+if {abs($aspect / $target_aspect - 1) > $aspect_tolerance} {
+  lappend outline_faults [format "aspect off %.0f:1 by more than %.0f%%" $target_aspect [expr {100 * $aspect_tolerance}]]
+}
+if {[llength $outline_faults]} { fail outline "$text; [join $outline_faults {; }]" } else { pass outline "$text, as frozen for $level" }
 
 # MACROS
 set macros {}

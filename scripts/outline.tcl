@@ -28,7 +28,13 @@ proc run_check {placed floorplan {misses ""}} {
 
 proc report_items {label output wanted} {
   set ok 1
-  foreach item {utilization outline} {
+  if {![regexp -line -- {^FIGURE utilization: .*} $output line]} {
+    puts "FAIL $label utilization: check_floorplan.tcl printed no utilization figure"
+    set ok 0
+  } else {
+    puts "PASS $label utilization: '$line'"
+  }
+  foreach item {outline} {
     set line [lindex [regexp -line -inline -- "^(PASS|FAIL|MISS) $item: .*" $output] 0]
     set accepted [list $wanted]
     if {$wanted eq "PASS" && $item in $::listed_misses} {
@@ -56,7 +62,7 @@ set passed [report_items clean [run_check $placed_db $floorplan_db $listed_misse
 # RESHAPED CORE
 # The floorplan check reads its databases from files, so the reshaped copies are
 # written to the scratch folder. The core keeps its height and loses a tenth of
-# its width, which moves the aspect and the utilization well past their tolerances.
+# its width, which leaves the frozen outline and moves the aspect past its tolerance.
 proc reshape {source target} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $source

@@ -212,6 +212,17 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - ``make ace2-order-path``, sign-off slack, ``+test=ctrl_order`` on two lanes
      - pass. +651.1 ps at placement; every routed path meets setup at SS (+20.4 ps worst, run r20); ``ctrl_order``
        passes on two lanes
+   * - m
+     - Sign-off's mutant run of ``ace2`` (run r20) left one control mutant alive: in lane 1's level 2 packer, the
+       select that stops a closing record's second write of the ones bit is stuck, so that entry keeps its old ones
+       bit. Sign-off's own proof of it was undecided within its time limit.
+     - minor
+     - No hardware change. The drain reads the ones bit only for records that are not closing records.
+     - ``make mutant-proof`` (k-induction of the packer against the mutant and against a closing record that takes
+       the new ones bit, with every output equal), ``tests/queue_records``
+     - pass. Both variants are proved equal to the packer at DEPTH 6 by induction at depth 2, for each queue entry.
+       The same proof fails on a packer whose entries take the new ones bit on every cycle, with the first byte
+       differing at step 6, and ``tests/queue_records`` fails that packer on the bench.
 
 The review also checked the arithmetic ranges, forwarding of identical bytes and of sibling nodes in one word, the
 decision loop and macro read budgets, the port budgets and the pin counts of the three edges, and found them sound.

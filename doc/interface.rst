@@ -6,8 +6,28 @@ each lane on a 64-bit AXI4-Stream output. An AXI4-Lite slave on ``cfg_clk`` sets
 reports status and block counts. The coded bytes are defined by the C reference model and the ACE arithmetic encoder
 specification, section Arithmetic.
 
-The parameter ``LANES`` (1 or 2, default 1) sets the number of lanes. The block is built with one lane. Two lanes are
-a legal build, and the rules for lane 1 below apply to it.
+The parameter ``LANES`` (1 or 2) sets the number of lanes. Its default is the define ``ACE_LANES``, itself 1 when
+not given. The block is built and released at both lane counts from the same RTL, and both builds name their cell
+``ace``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``LANES``
+     - Built by
+     - Releases
+   * - ``ace``
+     - 1
+     - ``make signoff``
+     - 1.0, 1.1, 1.1.1 and 2.0
+   * - ``ace2``
+     - 2 (``ACE_LANES`` = 2)
+     - ``make ace2-signoff``
+     - 2.0
+
+The rules for lane 1 below apply to ``ace2``. Both levels have the same ports. In ``ace`` a beat for lane 1 is
+handled as the section Missing lane describes.
 
 Ports
 -----

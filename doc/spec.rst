@@ -555,8 +555,13 @@ and the 0.048 um M4 track grid, so the macros flush with the north core edge kee
    * - die
      - 222.804 x 58.320 um (12,994 um2)
 
-The outline was fixed at RTL freeze from the netlist of that time (53.06% at the floorplan), and the floorplan
-script sets it as a constant, so later netlists do not move it.
+The outline was fixed at RTL freeze from the netlist of that time (53.06% at the floorplan; 53.14% in release
+1.1.1, run r18), and the floorplan script sets it as a constant, so later netlists do not move it.
+
+The 53% is the starting utilization that sized the outline, not a figure that holds today. The release queue of six
+records (run r21) is a recorded RTL change made after the freeze for a failing throughput target, and its cells go
+inside the fixed outline. With it, ``ace`` fills 56.09% of its core at the floorplan (run r24). The floorplan check
+holds the outline to its frozen die and core sizes, 200 rows and 4:1, and prints the utilization as a figure.
 
 Placement
 ~~~~~~~~~
@@ -940,6 +945,9 @@ to 0.030 um below the north core edge, because their origins snap down to the M4
      - 308.394 x 80.190 um (24,730 um2)
 
 The outline was fixed at the first floorplan of ``ace2`` (run r20), and the floorplan script sets it as a constant.
+The release queue of six records (run r21) added about 7% of cell area inside it, so ``ace2`` now fills 56.23% of
+its core at the floorplan (run r23), against the 52.99% that sized it. The floorplan check holds the outline to its
+frozen die and core sizes and 281 rows, and prints the utilization as a figure.
 
 Floorplan
 ~~~~~~~~~

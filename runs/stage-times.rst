@@ -159,3 +159,62 @@ add up to 4 h 41 min, over the 4 h 30 min allowed. Against the projection, the d
 instead of 72 (with a ``.ci/run`` beside its first two iterations), the ECO 51.7 instead of 47 and the views 10.7
 instead of 9, while sign-off and the own checks together took 81.2 instead of 87.
 A clean run at one pinned thread count was not made, so these figures are not a clean run's time.
+
+Runs r23 and r24
+----------------
+
+Clean runs of commit 7bb2882 from ``stage_times.txt``, wall minutes in the order ``make signoff`` runs the stages.
+``ace2`` (r23) ran at 10 threads on CPUs 0-9 and ``ace`` (r24) at 5 threads on CPUs 10-14, side by side. The ``ace2``
+ECO includes a pause of 12.4 minutes, taken while the ``ace`` ECO finished, to stay inside the machine's memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r23, ``ace2``, 10 threads
+     - r24, ``ace``, 5 threads
+   * - synthesis and its report
+     - 2.5
+     - 1.4
+   * - floorplan, macros, power grid
+     - 2.2
+     - 1.2
+   * - global placement
+     - 22.4
+     - 7.1
+   * - resize and detailed placement
+     - 2.8
+     - 1.9
+   * - scan stitching
+     - 3.5
+     - 2.2
+   * - clock tree
+     - 11.8
+     - 5.4
+   * - global route and repair
+     - 10.2
+     - 9.6
+   * - detailed route
+     - 96.7
+     - 100.9
+   * - extraction
+     - 0.8
+     - 0.3
+   * - ECO
+     - 80.2 (12.4 paused)
+     - 51.4
+   * - final, GDS and views
+     - 10.5
+     - 6.1
+   * - sign-off command and own checks side by side
+     - 50.6
+     - 32.0 (the command was stopped at 1 thread; rerun by hand at 5)
+   * - total
+     - 294.6
+     - 219.5
+
+In both ECOs a slew repair buffer of the SLVT flavour (``BUFx2_ASAP7_75t_SL``) had no placed cell of the same master,
+orientation and track offset to take access points from, so the router ran pin access over the whole block and then
+its search-and-repair iterations. From commit 864f958 the ECO repairs only with masters placed at least 20 times.
+The detailed route of ``ace`` used 7 h 16 min of processor time on 5 threads (4.7 busy); that of ``ace2`` used
+13 h 0 min on 10 threads (8.8 busy).

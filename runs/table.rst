@@ -289,3 +289,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,940 (cells)
      - r23-r24-release-runs
+   * - r25, ``signoff run --release`` on the builds of r23 and r24
+     - a5dfc68 (``ace2``), b93a069 (``ace``)
+     - release bars only (release SIGNOFF PASS on both)
+     - +23.5 / +36.5
+     - 0
+     - +4.3 / +4.9 (FF)
+     - 0
+     - 0
+     -
+     - r25-release-checks

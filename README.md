@@ -19,17 +19,40 @@ configuration purple, clock tree black).
 
 ## State at this commit
 
-STATE_PLACEHOLDER
+Release 2.0 is `ace2` and `ace` signed off from one commit by clean runs. Its runs are in progress at this commit,
+so release 2.0 is not recorded yet. The latest complete figures are those of runs r23 (`ace2`) and r24 (`ace`),
+clean builds of commit 7bb2882 (`runs/r23-r24-release-runs.rst`), and run r25, which ran
+`signoff run --release` on those two builds (`runs/r25-release-checks.rst`): release SIGNOFF PASS on both, 30 checks
+each. `tb/pending` holds no row.
 
 ## Targets and results
 
-TARGETS_PLACEHOLDER
+Each figure names its run. r23 and r24 are clean `make signoff` runs of commit 7bb2882; r25 is
+`signoff run --release` on their builds.
+
+| Target | Specification | `ace2` | `ace` | Source |
+| --- | --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS, release PASS | release SIGNOFF PASS, 30 checks (r25) | SIGNOFF PASS, 29 checks (r24); release SIGNOFF PASS, 30 checks (r25) | sign-off |
+| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r23) | +36.5 ps (r24) | sign-off slack |
+| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r23) | +4.9 ps at FF (r24) | sign-off slack |
+| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r23) | 8 of 8, worst +0.061 ns (r24) | `make loops-routed` |
+| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r23) | 901 MB/s, 0 cycles lost (r24) | sign-off goals, `tests/coded_rate` |
+| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis (r23) | 43,555 at synthesis (r24) | sign-off size |
+| Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.23% today (r23) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.09% today (r24) | sign-off goals, floorplan check |
+| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 3.4, 2.8 and 2.1 ps (r23) | 18.4, 14.5 and 12.6 ps, `cfg_clk` early (r24), open | routed clock report |
+| Power | estimate on the workload | 88.3 mW (r23) | 44.6 mW (r24) | sign-off power |
+| SLVT share | at most 25% | 0.24% (r23) | 0.29% (r24) | `make vt-share` |
+| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r23) | 8 chains, 10 latches, tracer and shift pass (r24) | own checks |
+
+The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21),
+a recorded RTL change made after the freeze for the coded rate. The 53% sized each outline, and the outlines stay
+fixed because their LEF views are the chip's contract. Nothing here meets 53% today.
 
 ## Releases
 
 | Release | Commit | Runs | Verdict |
 | --- | --- | --- | --- |
-RELEASES_PLACEHOLDER
+| 2.0 | to be recorded | r26 (`ace2`), r27 (`ace`), in progress | not recorded |
 | 1.1.1 | 3f99c79 | r18 | `ace`: SIGNOFF PASS (29 checks), release SIGNOFF PASS (30), every own check passes |
 | 1.1 | aea7ab7 | r16 | `ace`: SIGNOFF PASS, release SIGNOFF PASS; one own check failed, listed |
 | 1.0 | b8707d9 | r10 | `ace`: SIGNOFF PASS, release SIGNOFF PASS, every own check passes |
@@ -40,7 +63,27 @@ The changes of each release and the figures of releases 1.0 to 1.1.1 and of `ace
 
 ## Closed and open
 
-CLOSED_PLACEHOLDER
+Closed:
+
+- RTL of both levels from one source, C reference model, bench, constraints for the `func` and `shift` modes, the
+  flow from synthesis to GDS, ECO and hand-off views, and the sign-off configuration of each level.
+- Releases 1.0 to 1.1.1 of `ace`, each signed off by a clean run.
+- `ace2` passes every sign-off check on a clean build (r23) and the release bars on it (r25), with 1,800.1 MB/s at
+  the coders, every loop and scan chain passing, and `clk` and `cfg_clk` within 3.4 ps.
+- The surviving control mutant of `ace2` (run r20) is proved unable to change an output (`make mutant-proof`).
+- Own checks, each seen to fail on a bad input: floorplan and outline, chain tracer and shift simulation,
+  four-state reset, Vt share, loop report, view slack, LEF coverage, pin slots, random-start runs, coded rate,
+  queue model and records, mutant proof.
+
+Open:
+
+- Release 2.0 is not recorded until runs r26 and r27 end.
+- `ace`'s `cfg_clk` arrives 12.6 to 18.4 ps before `clk` on its extracted layout (r24), over the 10 ps asked.
+- A clean `make ace2-signoff` took 4 h 55 min in r23 against 4 h 30 min asked; its detailed route (97 min) and ECO
+  (80 min, with pin access over the whole block) were the longest stages (`runs/stage-times.rst`).
+- Timing and power through the register files rest on their typical-only Liberty and stated power, so they are
+  estimates.
+- The GDS has no layout for the register files; DRC and LVS take them as their LEF pins.
 
 ## Tools
 
@@ -52,7 +95,7 @@ with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, a 
 
 The test command is `make ci`, which `.ci/run` calls. It runs `ace` on CPUs 0-6 and `ace2` on CPUs 7-14 side by side:
 the bench, mutants and coverage of `ace`, the bench, coded rate, queue tests and mutant proof of `ace2`, and for each
-the flow through global placement, early sign-off, the floorplan check and the self-tests. CI_PLACEHOLDER
+the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit f041d70 passed in 36 min beside the runs r23 and r24.
 
 | Command | What it does |
 | --- | --- |

@@ -177,7 +177,7 @@ ECO includes a pause of 12.4 minutes, taken while the ``ace`` ECO finished, to s
      - 2.5
      - 1.4
    * - floorplan, macros, power grid
-     - 2.2
+     - 2.3
      - 1.2
    * - global placement
      - 22.4
@@ -205,13 +205,13 @@ ECO includes a pause of 12.4 minutes, taken while the ``ace`` ECO finished, to s
      - 51.4
    * - final, GDS and views
      - 10.5
-     - 6.1
+     - 5.8
    * - sign-off command and own checks side by side
      - 50.6
      - 32.0 (the command was stopped at 1 thread; rerun by hand at 5)
    * - total
-     - 294.6
-     - 219.5
+     - 294.3
+     - 219.2
 
 In both ECOs a slew repair buffer of the SLVT flavour (``BUFx2_ASAP7_75t_SL``) had no placed cell of the same master,
 orientation and track offset to take access points from, so the router ran pin access over the whole block and then

@@ -338,26 +338,89 @@ Two-lane block ``ace2``
 -----------------------
 
 ``ace2`` is the same RTL built with two lanes (the define ``ACE_LANES`` = 2): sixteen coders, eight register-file
-macros and 1.8 GB/s at one byte per cycle on each lane. Its function, clocks, port budgets, registers and west-edge
-pin order are those of ``ace``, and ``m_axis_tid`` carries the lane. Both levels' views name the cell ``ace`` (LEF
-macro, Liberty cell and netlist module), so a chip library holds one of the two, or renames one when both are used.
+macros and 1.8 GB/s at one byte per cycle on each lane. Its function, clocks, modes, port budgets, registers and
+west-edge pin order are those of ``ace``, and ``m_axis_tid`` carries the lane. Both levels' views name the cell
+``ace`` (LEF macro, Liberty cell and netlist module), so a chip library holds one of the two, or renames one when both
+are used. Figures below name their run. r23 is a clean ``make ace2-signoff`` of commit 7bb2882, and r25 the release
+bars on its build (release SIGNOFF PASS).
+
+Outline and power
+~~~~~~~~~~~~~~~~~
 
 The core is 281 rows high (304.074 x 75.870 um), 2.16 um inside a die of 308.394 x 80.190 um (24,730 um2), so it
-spans x = 2.160 to 306.234 and y = 2.160 to 78.030. The height is chosen so that the chip's ``VSS`` straps at
-y = 0 and 80 um cross the block's M7 straps, which run to the die edges at a pitch of 5.4 um. The block is fed at
-y = 10, 30, 50 and 70 um on each of its 56 ``VDD`` straps and at y = 0, 20, 40, 60 and 80 um on each of its 56
-``VSS`` straps.
+spans x = 2.160 to 306.234 and y = 2.160 to 78.030. The outline was fixed at the first floorplan (run r20). The
+block's supply pins are its M7 straps, which run north to south over the whole die height. The height is chosen so
+that the chip's ``VSS`` straps at y = 0 and 80 um cross them. Sign-off computed the drop with ideal supplies at the
+feed points below, so the chip's M8 straps must cross the block at these heights.
+
+================  ===========================================================================
+Item              Value
+================  ===========================================================================
+VDD straps, M7    56, at x = 6.86 + 5.4k (k = 0 to 55)
+VSS straps, M7    56, at x = 4.16 + 5.4k (k = 0 to 55)
+chip M8 straps    VDD at y = 10 + 20k, VSS at y = 20k, a 20 um pitch per net
+feed points       VDD at y = 10, 30, 50 and 70 on each VDD strap (224), VSS at y = 0, 20, 40, 60 and 80 (280)
+================  ===========================================================================
+
+======================  =====================================================  ===
+Figure                  Value                                                  Run
+======================  =====================================================  ===
+power                   88.3 mW at TT (0.70 V), func mode, workload, estimate  r23
+register files          54.2 mW, estimate                                      r23
+clock tree              12.9 mW                                                r23
+flops, other logic      13.7 mW and 7.5 mW                                     r23
+leakage                 1.1 mW                                                 r23
+static drop, worst      13.8 mV (1.97%) on VSS, 12.2 mV (1.75%) on VDD         r23
+======================  =====================================================  ===
+
+The register files have a typical-only Liberty. Sign-off adds their stated power (2.5 mW for a 128x64, 1.8 mW for a
+64x64 and 1.2 mW for a 32x46, so 13.0 mW for the eight) to what that Liberty gives, so their share may be counted
+twice. The worst drop is at lane 1's level 4 register file.
+
+Clocks
+~~~~~~
+
+The clocking is that of ``ace``: ``clk`` and ``cfg_clk`` from one source, each port into a BUFx12f port buffer, and
+the ``cfg_clk`` tree delayed until its mean arrival at the registers matches that of ``clk``. The arrivals below are
+the mean over each clock's registers on the extracted layout, from the port without a driver (``make
+ace2-clock-report-routed``).
+
+=======  ==============  ==================  ==========  ===
+Corner   ``clk`` (ps)    ``cfg_clk`` (ps)    Gap (ps)    Run
+=======  ==============  ==================  ==========  ===
+SS       356.1           359.5               3.4         r23
+TT       271.6           274.4               2.8         r23
+FF       223.7           225.8               2.1         r23
+=======  ==============  ==================  ==========  ===
+
+Setup is +23.5 ps at SS and hold +4.3 ps at FF (r23). The worst hold path runs from lane 1's control to its level 7
+register file.
+
+Feeding both lanes
+~~~~~~~~~~~~~~~~~~
+
+Each lane codes one byte per cycle, so ``ace2`` reaches 1.8 GB/s only while the source keeps both lanes fed. The
+input port takes one beat per cycle, and a beat serves one lane.
+
+- Beats must carry at least two kept bytes on average.
+- With beats of equal fill, the numbers of beats sent to the two lanes must stay within four of each other at every
+  point of the stream, for example with TDEST alternating every one to four beats in equal runs. Each lane's FIFO
+  holds four beats, so a larger lead fills it, and its next beat holds the port while the other lane runs dry.
+- Independent random TDEST does not meet this rule, and a block-serial source (all of one block, then the next)
+  gets about half the rate (914 MB/s at the bench).
+
+Short blocks are limited by the output port, because every block ends eight substreams with one last beat each and
+the port takes one beat per cycle. With blocks of n < 16 bytes on both lanes the rate is 2n bytes per 16 output
+beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 991 MB/s on its short-block case and 0 cycles
+lost per block change (r25).
+
+Pins
+~~~~
 
 The stream pins lie in the middle 40 um of the long edges (x = 135.228 to 173.148 um) between the two lanes' level 7
 macros, and the west pins are centred on the taller west edge (y = 13.740 to 66.444 um). The LEF view is committed
 as ``views/ace2.lef``, and sign-off fails when a build writes a different one. The table below is written by
 ``scripts/pin_map.py`` from the built LEF view (``make ace2-pin-map``).
-
-The figures of ``ace2`` come from its first full pass, run r20, which is not signed off. Setup is +20.4 ps at SS and
-hold +4.9 ps at FF in both modes, with the port driver. ``clk`` reaches its registers at 325.1 ps at SS and
-``cfg_clk`` at 354.9 ps, 29.8 ps later (13.0 ps at TT, 1.3 ps at FF). Eleven pins in lane 1 exceed Liberty's slew
-limit at SS by up to 3.5 ps, and five scan chains pass between the lanes' clock gates without a lock-up latch; both
-stand open. The static drop is 13.8 mV (1.96%) at 86.3 mW on the workload.
 
 .. ace2 pin map begin, written by scripts/pin_map.py from the built LEF
 

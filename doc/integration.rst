@@ -138,19 +138,21 @@ both clocks. Behind its port buffer, the ``cfg_clk`` tree gets delay buffers unt
 matches that of ``clk``. Each register file has a clock buffer of its own at the depth of the leaf buffers. Sign-off
 holds the registers at the ports within 55.5 ps (``clk``) and 111.1 ps (``cfg_clk``) of their clock's mean arrival.
 
-====================================================  ======================  ===========
-Clock figure at SS, with the port driver              Value (ps)              Run
-====================================================  ======================  ===========
-``clk``, mean arrival at the registers                294.4                   r18
-``cfg_clk``, mean arrival at the registers            329.3                   r18
-skew (sign-off)                                       64.7                    r18
-port skew (sign-off), ``clk`` and ``cfg_clk``         38.4 and 1.7            r18
-worst clock-pin slew at TT                            30.0                    r18
-====================================================  ======================  ===========
+===============================================  ==========================  ===
+Clock figure, with the port driver               Value                       Run
+===============================================  ==========================  ===
+``clk``, mean register arrival, SS / TT / FF     336.2 / 255.6 / 210.0 ps    r24
+``cfg_clk``, the same                            317.8 / 241.1 / 197.4 ps    r24
+skew (sign-off, SS)                              64.1 ps                     r24
+port skew (sign-off, SS), ``clk``, ``cfg_clk``   26.4 and 1.4 ps             r24
+worst clock-pin slew at TT                       41.1 ps                     r24
+===============================================  ==========================  ===
 
-The worst clock-pin slew is at lock-up latch ``scan_lockup_2_0``; each latch hangs on the gated branch of its
-launching flop, beside that flop. The clock tree stage matched the two mean arrivals to 11 ps on estimated wires
-(326.7 and 338.0 ps); on the extracted layout ``cfg_clk`` arrives 35 ps after ``clk`` at SS.
+``cfg_clk`` arrives 18.4, 14.5 and 12.6 ps before ``clk`` at SS, TT and FF, more than the 10 ps the trees are balanced
+to. The clock tree stage matched the two within 1 ps on estimated wires, but it estimates long clock wires with about
+40% more capacitance than they extract with, and ``cfg_clk``'s delay chain carries more long wire than ``ace``'s
+``clk`` tree. Paths between the clocks keep at least +20.1 ps of hold at FF and +291.8 ps of setup at SS. The record
+of the cause is ``runs/r24-cfg-clk-gap.rst``. ``ace2`` keeps the two within 3.4 ps (see Two-lane block ``ace2``).
 
 Hold does not lean on the chip's clock drivers. The flow repairs hold with no driving cell on any port, the case in
 which data reaches the inputs earliest against the clocks, and the timing views are written from constraints without

@@ -395,7 +395,14 @@ Clocks, resets and modes
 
 ``cfg_clk`` is made from the same source as ``clk`` by the chip's clock generator, and its rising edges fall on every
 other rising edge of ``clk``. The two clocks are timed together as synchronous clocks, and paths between them get one
-core period. No synchronizer sits on these paths. The two trees are balanced against each other.
+core period. No synchronizer sits on these paths. The two trees are balanced against each other, and their mean
+register arrivals should lie within 10 ps at SS, TT and FF on the extracted layout.
+
+``ace2`` meets this (3.4, 2.8 and 2.1 ps at SS, TT and FF, run r23). ``ace`` does not: its ``cfg_clk`` arrives 18.4,
+14.5 and 12.6 ps before ``clk`` (run r24). The clock tree stage balances the trees on estimated wires, and estimates
+long clock wires with about 40% more capacitance than they extract with. ``cfg_clk``'s delay chain carries more long
+wire than ``ace``'s narrow ``clk`` tree, so it gains more once routed. On ``ace2`` the wider ``clk`` tree gains about
+as much, and the error cancels. Paths between the clocks keep at least 20.1 ps of hold at FF on ``ace``.
 
 The skew between the ``clk`` and ``cfg_clk`` ports is at most 20 ps in every mode. The constraints apply it as
 inter-clock uncertainty on top of the 30 ps setup and 8 ps hold uncertainty, so a path between the two clocks sees

@@ -5,7 +5,7 @@ ace,bench_cycles,42659
 ace,bench_serial_mbps,903
 ace,bench_short_block_mbps,506
 ace,bench_throughput_mbps,901
-ace,cell_area_um2,5939.54
+ace,cell_area_um2,5939.79
 ace,core_area_um2,11798.1
 ace,die_area_um2,12993.9
 ace,excepted_endpoints,8
@@ -13,11 +13,11 @@ ace,exceptions,6
 ace,hold_slack_ns,0.004905
 ace,max_delays_ns,7.222
 ace,period_ns,1.111
-ace,power_mw,44.5967
+ace,power_mw,44.5973
 ace,setup_slack_ns,0.036512
 ace,synth_cells,43555
 ace,timed_endpoints,24568
-ace,wire_length_um,208601
+ace,wire_length_um,208610
 ace2,bench_block_change_bytes_per_cycle,1
 ace2,bench_block_change_loss_cycles,0
 ace2,bench_cycles,21399

@@ -1,9 +1,7 @@
 Run table
 =========
 
-Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by
-``signoff run signoff/ace.toml --record`` in run r18 (release 1.1.1) for ``ace`` and by ``signoff run signoff/ace2.toml
---record`` in run r20 for ``ace2``, and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in run r27 for ``ace`` and in run r23 for ``ace2``, and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -299,3 +297,23 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      -
      - r25-release-checks
+   * - r26, ``ace2`` clean run from 864f958
+     - 864f958
+     - ECO and views; the sign-off command had not ended
+     - +23.5 (ECO extraction)
+     - 0
+     - +4.3 (FF, ECO extraction)
+     - 0
+     - 0
+     -
+     - r26-r27-release-2.0
+   * - r27, ``ace`` from 864f958 on r24's stages to routing
+     - 864f958
+     - ECO, views, sign-off (SIGNOFF PASS), release (SIGNOFF PASS), own checks (one self-test fails)
+     - +36.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,939.8 (cells)
+     - r26-r27-release-2.0

@@ -19,30 +19,30 @@ configuration purple, clock tree black).
 
 ## State at this commit
 
-Release 2.0 is `ace2` and `ace` signed off from one commit by clean runs. Its runs are in progress at this commit,
-so release 2.0 is not recorded yet. The latest complete figures are those of runs r23 (`ace2`) and r24 (`ace`),
-clean builds of commit 7bb2882 (`runs/r23-r24-release-runs.rst`), and run r25, which ran
-`signoff run --release` on those two builds (`runs/r25-release-checks.rst`): release SIGNOFF PASS on both, 30 checks
-each. `tb/pending` holds no row.
+Release 2.0 is `ace2` and `ace` signed off from one commit. Runs r26 (`ace2`, a clean clone) and r27 (`ace`) built
+both levels from commit 864f958 (`runs/r26-r27-release-2.0.rst`). `ace` gave SIGNOFF PASS and release SIGNOFF PASS (r27), and its own checks passed but the self-test of the random-start runs. `ace2` was taken through the ECO stage and the views in 3 h 18 min with the flow figures of r23 (+23.5 ps setup, +4.3 ps hold, 0 slew misses), but its sign-off command had not ended when this commit was made, so `ace2` has no verdict from 864f958. Release 2.0 is therefore not recorded.
+Earlier, run r25 gave release SIGNOFF PASS on the builds of runs r23 and r24 of commit 7bb2882
+(`runs/r25-release-checks.rst`). `tb/pending` lists one open own check of `ace`.
 
 ## Targets and results
 
-Each figure names its run. r23 and r24 are clean `make signoff` runs of commit 7bb2882; r25 is
-`signoff run --release` on their builds.
+Each figure names its run. r23 and r24 are clean `make signoff` runs of commit 7bb2882, r25 is `signoff run
+--release` on their builds, r27 is `make signoff` of commit 864f958 on r24's stages to detailed routing, and r26 the
+clean run of `ace2` at 864f958.
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | release SIGNOFF PASS, 30 checks (r25) | SIGNOFF PASS, 29 checks (r24); release SIGNOFF PASS, 30 checks (r25) | sign-off |
-| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r23) | +36.5 ps (r24) | sign-off slack |
-| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r23) | +4.9 ps at FF (r24) | sign-off slack |
-| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r23) | 8 of 8, worst +0.061 ns (r24) | `make loops-routed` |
-| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r23) | 901 MB/s, 0 cycles lost (r24) | sign-off goals, `tests/coded_rate` |
-| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis (r23) | 43,555 at synthesis (r24) | sign-off size |
+| Verdict | SIGNOFF PASS, release PASS | release SIGNOFF PASS, 30 checks (r25); no verdict at 864f958 (r26 had not reached it) | SIGNOFF PASS, 29 checks (r27); release SIGNOFF PASS, 30 checks (r27) | sign-off |
+| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r23) | +36.5 ps (r27) | sign-off slack |
+| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r23) | +4.9 ps at FF (r27) | sign-off slack |
+| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r23) | 8 of 8, worst +0.061 ns (r27) | `make loops-routed` |
+| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r23) | 901 MB/s, 0 cycles lost (r27) | sign-off goals, `tests/coded_rate` |
+| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis (r23) | 43,555 at synthesis (r27) | sign-off size |
 | Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.23% today (r23) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.09% today (r24) | sign-off goals, floorplan check |
-| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 3.4, 2.8 and 2.1 ps (r23) | 18.4, 14.5 and 12.6 ps, `cfg_clk` early (r24), open | routed clock report |
-| Power | estimate on the workload | 88.3 mW (r23) | 44.6 mW (r24) | sign-off power |
-| SLVT share | at most 25% | 0.24% (r23) | 0.29% (r24) | `make vt-share` |
-| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r23) | 8 chains, 10 latches, tracer and shift pass (r24) | own checks |
+| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 3.4, 2.8 and 2.1 ps (r23) | 18.5, 14.6 and 12.7 ps, `cfg_clk` early (r27), open | routed clock report |
+| Power | estimate on the workload | 88.3 mW (r23) | 44.6 mW (r27) | sign-off power |
+| SLVT share | at most 25% | 0.24% (r23) | 0.29% (r27) | `make vt-share` |
+| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r23) | 8 chains, 10 latches, tracer and shift pass (r27) | own checks |
 
 The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21),
 a recorded RTL change made after the freeze for the coded rate. The 53% sized each outline, and the outlines stay
@@ -70,20 +70,26 @@ Closed:
 - Releases 1.0 to 1.1.1 of `ace`, each signed off by a clean run.
 - `ace2` passes every sign-off check on a clean build (r23) and the release bars on it (r25), with 1,800.1 MB/s at
   the coders, every loop and scan chain passing, and `clk` and `cfg_clk` within 3.4 ps.
+- `ace` at commit 864f958: SIGNOFF PASS (r27), then release SIGNOFF PASS (30 checks); every own check passes but one self-test, listed below.
+- The floorplan check holds each level to its frozen outline and prints the utilization as a figure.
 - The surviving control mutant of `ace2` (run r20) is proved unable to change an output (`make mutant-proof`).
+- The ECO takes every new cell's pin access from a placed twin, so its router runs no pin access (r26, r27).
 - Own checks, each seen to fail on a bad input: floorplan and outline, chain tracer and shift simulation,
   four-state reset, Vt share, loop report, view slack, LEF coverage, pin slots, random-start runs, coded rate,
   queue model and records, mutant proof.
 
 Open:
 
-- Release 2.0 is not recorded until runs r26 and r27 end.
-- `ace`'s `cfg_clk` arrives 12.6 to 18.4 ps before `clk` on its extracted layout (r24), over the 10 ps asked.
-- A clean `make ace2-signoff` took 4 h 55 min in r23 against 4 h 30 min asked; its detailed route (97 min) and ECO
-  (80 min, with pin access over the whole block) were the longest stages (`runs/stage-times.rst`).
+- Release 2.0 is not recorded: `ace2` has no sign-off or release verdict from commit 864f958 (r26 stopped after its views when the session ended), and the random-start self-test of `ace` fails.
+- `ace`'s own checks fail on the self-test of the random-start runs, which catches each broken packer from one of
+  its two random starts (r24, r27); the row is in `tb/pending`.
+- `ace`'s `cfg_clk` arrives 12.7 to 18.5 ps before `clk` on its extracted layout (r27), over the 10 ps asked. The
+  clock tree stage overestimates the capacitance of long clock wires, and `cfg_clk`'s delay chain has more of them
+  than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Hold between the clocks keeps +20.1 ps at FF.
+- The ECO's router walks every routing window of the block in each iteration, so it takes 43 min on `ace2` at 12
+  threads and 91 min on `ace` at 3 threads for about a hundred new cells.
 - Timing and power through the register files rest on their typical-only Liberty and stated power, so they are
-  estimates.
-- The GDS has no layout for the register files; DRC and LVS take them as their LEF pins.
+  estimates. The GDS has no layout for the register files; DRC and LVS take them as their LEF pins.
 
 ## Tools
 

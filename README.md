@@ -13,7 +13,7 @@ RTL builds at two lane counts from one source, and both builds name their cell `
 
 ![routed ace2](doc/ace2_route.png)
 
-The routed `ace2` of run r20, cells coloured by unit along the data flow (input stage brown, lane control gold,
+The routed `ace2` of run r26 (commit 864f958, after the ECO), drawn by `flow/picture.py` with the cells coloured by unit along the data flow (input stage brown, lane control gold,
 level 0-3 coders blue, level 4-7 coders cyan beside their register files, packers green, merges red and orange,
 configuration purple, clock tree black).
 

@@ -79,7 +79,7 @@ design description (`designs/ace2.json`), flow configuration (`flow/ace2.mk`), s
 304.074 x 75.870 um (281 rows, 4.008:1, 53% starting utilization), die 308.394 x 80.190 um (24,730 um2), high enough
 for the chip's `VSS` straps at y = 0 and 80 um to feed it. Run r20 (`runs/r20-ace2-first-pass.rst`) took it once
 from synthesis to GDS, views and `signoff run signoff/ace2.toml`; it is not signed off, and every miss stands in
-`tb/pending`. Its routed layout is `doc/ace2_route.png` (run r20, drawn by `flow/picture.py` in the colours of the README picture),
+`tb/pending`. Its routed layout was drawn as `doc/ace2_route.png`, which now shows run r26,
 and the drop map of its estimate before routing `doc/ace2_drop.png`.
 
 Figures of run r20 (flow scripts of commits e282953 to 3e541fb; `signoff run signoff/ace2.toml --record`, 29 min 31 s at

@@ -1,12 +1,14 @@
 ACE integration notes
 =====================
 
-``ace`` goes into the chip as one hard block with one lane (``LANES`` = 1), about 42,000 cells and four register-file
-macros on ASAP7, built for ``clk`` at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and the
-ACE encoder interface give its function, ports and registers. These notes describe release 1.1.1, built and signed
-off by run r18, a clean ``make signoff`` of one commit: SIGNOFF PASS, release SIGNOFF PASS, and every own check
-passing. Figures name the run that made them; r18 figures are from release 1.1.1. Release 1.1.1 has the pins, LEF,
-RTL and constraints of release 1.1 (run r16); only the placement of the scan lock-up latches differs.
+The block is built at two lane counts from one RTL. ``ace2`` (two lanes, eight register-file macros, 1.8 GB/s) is
+the block the chip places eight times for 14.4 GB/s, and its notes are in the section Two-lane block ``ace2``.
+``ace`` (one lane, four macros, 900 MB/s) is described in the sections before it. Both are built on ASAP7 for ``clk``
+at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and the ACE encoder interface give their
+function, ports and registers. Figures name the run that made them. Figures of ``ace`` from run r18 are those of
+release 1.1.1, whose pins, LEF, RTL and constraints ``ace`` keeps apart from the release queue of six records (run
+r21). Runs r24 and r27 are ``ace`` with that queue, and r27 gave SIGNOFF PASS and release SIGNOFF PASS from commit
+864f958.
 Coordinates are in um from the die's lower left corner.
 
 Outline

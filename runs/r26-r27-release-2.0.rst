@@ -68,9 +68,17 @@ the second also took 38 min. Skipping pin access saved a few minutes; the walk o
 r26, ``ace2``
 -------------
 
-The run reached the views stage at 18:10, 3 h 19 min after it started, and its sign-off command and own checks were
-still to come when this record was written, at the time by which the session's work had to be committed. So
-``ace2`` has no sign-off verdict from commit 864f958 yet, and release 2.0 is not recorded. The flow's own figures
+The run reached the views stage at 18:10, 3 h 19 min after it started, and the sign-off command then gave SIGNOFF
+PASS (29 checks, 27.6 min at 8 threads): setup +23.5 ps at SS, hold +4.3 ps at FF, 1,803 MB/s at the bench with no
+block-change loss, 88.3 mW. The worst setup path runs inside lane 0's level 5 coder (``c_near_q[1]`` to
+``low_q[4]``) and the worst hold path from lane 1's control (``w1_byte[7]``) to its level 7 register file. The own
+checks beside it had passed the scan shift simulation (18 passed), the chain tracer, the four-state reset runs on RTL
+and netlist, the Vt share (0.23%), the floorplan check and its self-test when this record was written; the decision
+loops, view slack, random starts, routed clock report, coded rate, queue records and mutant proof were still
+running, at the time by which the session's work had to be committed. ``make ace2-signoff`` had therefore not
+ended, and ``signoff run signoff/ace2.toml --release`` was not run on this build, so release 2.0 is not recorded.
+
+The flow's own figures
 equal those of r23, which ran the same flow inputs at 10 threads:
 
 .. list-table::
@@ -144,14 +152,15 @@ Wall minutes from ``stage_times.txt``, in the order ``make`` runs the stages.
      - 8.5
      - 6.3
    * - sign-off command, own checks beside it
-     - started at 18:12; not ended when this record was written
+     - sign-off command 27.6 (8 threads); own checks (4 threads) not ended when this record was written
      - 62.4 (2 threads), own checks 39.0 (1 thread)
    * - total
-     - 198.4 to the views
+     - 226.0 to the end of the sign-off command
      - 159.5 for the stages run; ``signoff --release`` 35.8 more
 
 Global placement, the clock tree and global route took 13 to 19% longer at 12 threads than r23's at 10, while
 detailed route took 15% less and the ECO 37% less (without r23's pause). At 12 threads, in sequence, the stages to
-the views add up to 198.4 min. r23's sign-off command and own checks took 50.6 min, which would give about 4 h 9 min,
-inside the 4 h 30 min asked, but the run did not get there in this session.
+the views add up to 198.4 min. With the sign-off command (27.6 min) that is 226.0 min. r23's own checks took 50.6 min beside its sign-off
+command, which would give about 4 h 9 min for the whole target, inside the 4 h 30 min asked, but the own checks of
+r26 had not ended when this record was written.
 

@@ -25,7 +25,7 @@ ace2,bench_runs4_mbps,1803
 ace2,bench_serial_mbps,914
 ace2,bench_short_block_mbps,991
 ace2,bench_throughput_mbps,1803
-ace2,cell_area_um2,11534.9
+ace2,cell_area_um2,11535.1
 ace2,core_area_um2,23070.1
 ace2,die_area_um2,24730.1
 ace2,excepted_endpoints,8
@@ -33,8 +33,8 @@ ace2,exceptions,6
 ace2,hold_slack_ns,0.004314
 ace2,max_delays_ns,7.222
 ace2,period_ns,1.111
-ace2,power_mw,88.2675
-ace2,setup_slack_ns,0.023501
+ace2,power_mw,88.2684
+ace2,setup_slack_ns,0.02352
 ace2,synth_cells,85465
 ace2,timed_endpoints,47168
-ace2,wire_length_um,373889
+ace2,wire_length_um,373874

@@ -299,13 +299,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - r25-release-checks
    * - r26, ``ace2`` clean run from 864f958
      - 864f958
-     - ECO and views; the sign-off command had not ended
-     - +23.5 (ECO extraction)
+     - sign-off (SIGNOFF PASS); own checks not ended, release not run
+     - +23.5
      - 0
-     - +4.3 (FF, ECO extraction)
+     - +4.3 (FF)
      - 0
      - 0
-     -
+     - 11,535.1 (cells)
      - r26-r27-release-2.0
    * - r27, ``ace`` from 864f958 on r24's stages to routing
      - 864f958

@@ -20,7 +20,7 @@ configuration purple, clock tree black).
 ## State at this commit
 
 Release 2.0 is `ace2` and `ace` signed off from one commit. Runs r26 (`ace2`, a clean clone) and r27 (`ace`) built
-both levels from commit 864f958 (`runs/r26-r27-release-2.0.rst`). `ace` gave SIGNOFF PASS and release SIGNOFF PASS (r27), and its own checks passed but the self-test of the random-start runs. `ace2` was taken through the ECO stage and the views in 3 h 18 min with the flow figures of r23 (+23.5 ps setup, +4.3 ps hold, 0 slew misses), but its sign-off command had not ended when this commit was made, so `ace2` has no verdict from 864f958. Release 2.0 is therefore not recorded.
+both levels from commit 864f958 (`runs/r26-r27-release-2.0.rst`). `ace` gave SIGNOFF PASS and release SIGNOFF PASS (r27), and its own checks passed but the self-test of the random-start runs. `ace2`, from a clean clone, gave SIGNOFF PASS (r26) after 3 h 46 min, with the flow figures of r23, but its own checks and its release run had not ended when this commit was made. Release 2.0 is therefore not recorded.
 Earlier, run r25 gave release SIGNOFF PASS on the builds of runs r23 and r24 of commit 7bb2882
 (`runs/r25-release-checks.rst`). `tb/pending` lists one open own check of `ace`.
 
@@ -32,16 +32,16 @@ clean run of `ace2` at 864f958.
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | release SIGNOFF PASS, 30 checks (r25); no verdict at 864f958 (r26 had not reached it) | SIGNOFF PASS, 29 checks (r27); release SIGNOFF PASS, 30 checks (r27) | sign-off |
-| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r23) | +36.5 ps (r27) | sign-off slack |
-| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r23) | +4.9 ps at FF (r27) | sign-off slack |
+| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 29 checks (r26, clean); release SIGNOFF PASS, 30 checks, on r23's build (r25) | SIGNOFF PASS, 29 checks (r27); release SIGNOFF PASS, 30 checks (r27) | sign-off |
+| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r26) | +36.5 ps (r27) | sign-off slack |
+| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r26) | +4.9 ps at FF (r27) | sign-off slack |
 | Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r23) | 8 of 8, worst +0.061 ns (r27) | `make loops-routed` |
 | Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r23) | 901 MB/s, 0 cycles lost (r27) | sign-off goals, `tests/coded_rate` |
 | Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis (r23) | 43,555 at synthesis (r27) | sign-off size |
 | Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.23% today (r23) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.09% today (r24) | sign-off goals, floorplan check |
 | `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 3.4, 2.8 and 2.1 ps (r23) | 18.5, 14.6 and 12.7 ps, `cfg_clk` early (r27), open | routed clock report |
-| Power | estimate on the workload | 88.3 mW (r23) | 44.6 mW (r27) | sign-off power |
-| SLVT share | at most 25% | 0.24% (r23) | 0.29% (r27) | `make vt-share` |
+| Power | estimate on the workload | 88.3 mW (r26) | 44.6 mW (r27) | sign-off power |
+| SLVT share | at most 25% | 0.23% (r26) | 0.29% (r27) | `make vt-share` |
 | Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r23) | 8 chains, 10 latches, tracer and shift pass (r27) | own checks |
 
 The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21),
@@ -52,7 +52,7 @@ fixed because their LEF views are the chip's contract. Nothing here meets 53% to
 
 | Release | Commit | Runs | Verdict |
 | --- | --- | --- | --- |
-| 2.0 | to be recorded | r26 (`ace2`), r27 (`ace`), in progress | not recorded |
+| 2.0 | 864f958, not recorded | r26 (`ace2`), r27 (`ace`) | `ace`: SIGNOFF PASS and release SIGNOFF PASS, one own self-test failing; `ace2`: SIGNOFF PASS, own checks not ended, release not run |
 | 1.1.1 | 3f99c79 | r18 | `ace`: SIGNOFF PASS (29 checks), release SIGNOFF PASS (30), every own check passes |
 | 1.1 | aea7ab7 | r16 | `ace`: SIGNOFF PASS, release SIGNOFF PASS; one own check failed, listed |
 | 1.0 | b8707d9 | r10 | `ace`: SIGNOFF PASS, release SIGNOFF PASS, every own check passes |
@@ -80,7 +80,7 @@ Closed:
 
 Open:
 
-- Release 2.0 is not recorded: `ace2` has no sign-off or release verdict from commit 864f958 (r26 stopped after its views when the session ended), and the random-start self-test of `ace` fails.
+- Release 2.0 is not recorded: `ace2` has SIGNOFF PASS from commit 864f958 (r26), but its own checks had not ended and `signoff run --release` was not run on that build, and the random-start self-test of `ace` fails.
 - `ace`'s own checks fail on the self-test of the random-start runs, which catches each broken packer from one of
   its two random starts (r24, r27); the row is in `tb/pending`.
 - `ace`'s `cfg_clk` arrives 12.7 to 18.5 ps before `clk` on its extracted layout (r27), over the 10 ps asked. The

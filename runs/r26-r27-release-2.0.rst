@@ -73,8 +73,8 @@ PASS (29 checks, 27.6 min at 8 threads): setup +23.5 ps at SS, hold +4.3 ps at F
 block-change loss, 88.3 mW. The worst setup path runs inside lane 0's level 5 coder (``c_near_q[1]`` to
 ``low_q[4]``) and the worst hold path from lane 1's control (``w1_byte[7]``) to its level 7 register file. The own
 checks beside it had passed the scan shift simulation (18 passed), the chain tracer, the four-state reset runs on RTL
-and netlist, the Vt share (0.23%), the floorplan check and its self-test when this record was written; the decision
-loops, view slack, random starts, routed clock report, coded rate, queue records and mutant proof were still
+and netlist, the Vt share (0.23%), the floorplan check and its self-test, and the decision loops (16 of 16 non-negative,
+worst +0.046 ns at lane 0 level 5) when this record was written; the view slack, random starts, routed clock report, coded rate, queue records and mutant proof were still
 running, at the time by which the session's work had to be committed. ``make ace2-signoff`` had therefore not
 ended, and ``signoff run signoff/ace2.toml --release`` was not run on this build, so release 2.0 is not recorded.
 

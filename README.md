@@ -35,7 +35,7 @@ clean run of `ace2` at 864f958.
 | Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 29 checks (r26, clean); release SIGNOFF PASS, 30 checks, on r23's build (r25) | SIGNOFF PASS, 29 checks (r27); release SIGNOFF PASS, 30 checks (r27) | sign-off |
 | Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r26) | +36.5 ps (r27) | sign-off slack |
 | Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r26) | +4.9 ps at FF (r27) | sign-off slack |
-| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r23) | 8 of 8, worst +0.061 ns (r27) | `make loops-routed` |
+| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r26) | 8 of 8, worst +0.061 ns (r27) | `make loops-routed` |
 | Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r23) | 901 MB/s, 0 cycles lost (r27) | sign-off goals, `tests/coded_rate` |
 | Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis (r23) | 43,555 at synthesis (r27) | sign-off size |
 | Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.23% today (r23) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.09% today (r24) | sign-off goals, floorplan check |

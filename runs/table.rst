@@ -317,3 +317,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,939.8 (cells)
      - r26-r27-release-2.0
+   * - r28, random-start self-test of ``ace``, starts 1 to 8
+     - f7eab74
+     - RTL simulation of two broken packers
+     -
+     -
+     -
+     -
+     -
+     -
+     - r28-random-init-selftest

@@ -106,42 +106,50 @@ run_bench() {
 }
 
 # SELF-TEST
-# Two broken packers, each of which must stop every run it is given on a
-# packer check: the checks as they were before they waited for rst, and a
-# stall request that never rises, which overfills the queue after reset.
+# Two broken packers, each run from both random starts on one test:
+# - overflow: a stall request that never rises, which overfills the queue after reset. pending_stall holds the drain
+#   while a flush waits, so the queue overfills from every start, and both runs must stop on a packer check. (Until
+#   run r28 the one-lane level ran stall_words here, which leaves the six-record queue short of overflow from random
+#   starts 2 and 3: its coded lengths follow the random start values of the level memories.)
+# - ungated: the checks as they were before they waited for rst. This copy can only trip in the two or three edges
+#   before the synchronized rst first rises, on flop values that the random start gives, so whether a start trips it
+#   is decided by that start alone. The check of the random-start runs fails on this copy if one of its runs stops,
+#   and that is what is required; the number of starts that stop is printed. On ace, start 2 leaves every packer
+#   check true before reset (starts 1 and 6 of 1 to 8 trip it, run r28), so the gating is exercised by start 1 only.
 if [ "${1:-}" = --selftest ]; then
-  caught=0
-  total=0
-  for variant in ungated overflow; do
+  status=0
+  for variant in overflow ungated; do
     dir=$work/selftest_$variant
     mkdir -p $dir
     rm -f $dir/start*.log
     case $variant in
       ungated)
         pattern='s/^    if (reset_seen & ~rst) begin$/    if (~rst) begin/'
-        tests=("+test=ctrl_order") ;;
+        tests=("+test=ctrl_order")
+        required=1 ;;
       overflow)
         pattern="s/^  assign stall_request = .*;$/  assign stall_request = 1'b0;/"
-        # With two lanes stall_words left every queue short of overflow from the second random start, so
-        # pending_stall is used.
-        tests=("+test=stall_words")
-        [ $lanes -eq 2 ] && tests=("+test=pending_stall") ;;
+        tests=("+test=pending_stall")
+        required=2 ;;
     esac
     sed "$pattern" rtl/ace_packer.sv > $dir/ace_packer.sv
-    total=$((total + 2))
     if cmp -s rtl/ace_packer.sv $dir/ace_packer.sv; then
       echo "FAIL $variant: line to change not found in rtl/ace_packer.sv"
+      status=1
       continue
     fi
-    build_bench $dir $dir/ace_packer.sv || continue
+    build_bench $dir $dir/ace_packer.sv || { echo "FAIL $variant: bench not built"; status=1; continue; }
     run_bench $dir "${tests[@]}"
     stopped=$(grep -l 'ace_packer.sv:[0-9]*: Assertion failed' $dir/start*.log | wc -l)
-    echo "$variant: $stopped of 2 runs stopped on a packer check"
-    caught=$((caught + stopped))
+    if [ $stopped -ge $required ]; then
+      echo "$variant: $stopped of 2 runs stopped on a packer check, at least $required required: caught"
+    else
+      echo "FAIL $variant: $stopped of 2 runs stopped on a packer check, at least $required required"
+      status=1
+    fi
   done
-  echo "selftest: $caught of $total runs stopped on a packer check"
-  [ $caught -eq $total ]
-  exit $?
+  [ $status -eq 0 ] && echo "selftest: both broken packers caught" || echo "selftest: FAIL"
+  exit $status
 fi
 
 build_bench $work rtl/ace_packer.sv || { echo "0 passed, 1 failed"; exit 1; }

@@ -81,8 +81,8 @@ Closed:
 Open:
 
 - Release 2.0 is not recorded: `ace2` has SIGNOFF PASS from commit 864f958 (r26), but its own checks had not ended and `signoff run --release` was not run on that build, and the random-start self-test of `ace` fails.
-- `ace`'s own checks fail on the self-test of the random-start runs, which catches each broken packer from one of
-  its two random starts (r24, r27); the row is in `tb/pending`.
+- On `ace`, random start 2 leaves every packer check true before the first reset, so the gating of those checks is
+  exercised from start 1 only; the self-test requires one of the two starts to catch the ungated copy (r28).
 - `ace`'s `cfg_clk` arrives 12.7 to 18.5 ps before `clk` on its extracted layout (r27), over the 10 ps asked. The
   clock tree stage overestimates the capacitance of long clock wires, and `cfg_clk`'s delay chain has more of them
   than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Hold between the clocks keeps +20.1 ps at FF.

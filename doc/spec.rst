@@ -398,8 +398,8 @@ other rising edge of ``clk``. The two clocks are timed together as synchronous c
 core period. No synchronizer sits on these paths. The two trees are balanced against each other, and their mean
 register arrivals should lie within 10 ps at SS, TT and FF on the extracted layout.
 
-``ace2`` meets this (3.4, 2.8 and 2.1 ps at SS, TT and FF, run r23). ``ace`` does not: its ``cfg_clk`` arrives 18.4,
-14.5 and 12.6 ps before ``clk`` (run r24). The clock tree stage balances the trees on estimated wires, and estimates
+``ace2`` meets this (3.5, 2.7 and 2.1 ps at SS, TT and FF, run r29). ``ace`` does not: its ``cfg_clk`` arrives 18.5,
+14.6 and 12.7 ps before ``clk`` (run r30; 18.4, 14.5 and 12.6 ps in run r24). The clock tree stage balances the trees on estimated wires, and estimates
 long clock wires with about 40% more capacitance than they extract with. ``cfg_clk``'s delay chain carries more long
 wire than ``ace``'s narrow ``clk`` tree, so it gains more once routed. On ``ace2`` the wider ``clk`` tree gains about
 as much, and the error cancels. Paths between the clocks keep at least 20.1 ps of hold at FF on ``ace``.
@@ -567,7 +567,7 @@ The outline was fixed at RTL freeze from the netlist of that time (53.06% at the
 
 The 53% is the starting utilization that sized the outline, not a figure that holds today. The release queue of six
 records (run r21) is a recorded RTL change made after the freeze for a failing throughput target, and its cells go
-inside the fixed outline. With it, ``ace`` fills 56.09% of its core at the floorplan (run r24). The floorplan check
+inside the fixed outline. With it, ``ace`` fills 56.09% of its core at the floorplan (runs r24 and r30). The floorplan check
 holds the outline to its frozen die and core sizes, 200 rows and 4:1, and prints the utilization as a figure.
 
 Placement
@@ -953,7 +953,7 @@ to 0.030 um below the north core edge, because their origins snap down to the M4
 
 The outline was fixed at the first floorplan of ``ace2`` (run r20), and the floorplan script sets it as a constant.
 The release queue of six records (run r21) added about 7% of cell area inside it, so ``ace2`` now fills 56.23% of
-its core at the floorplan (run r23), against the 52.99% that sized it. The floorplan check holds the outline to its
+its core at the floorplan (runs r23 and r29), against the 52.99% that sized it. The floorplan check holds the outline to its
 frozen die and core sizes and 281 rows, and prints the utilization as a figure.
 
 Floorplan

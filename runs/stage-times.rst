@@ -218,3 +218,12 @@ orientation and track offset to take access points from, so the router ran pin a
 its search-and-repair iterations. From commit 864f958 the ECO repairs only with masters placed at least 20 times.
 The detailed route of ``ace`` used 7 h 16 min of processor time on 5 threads (4.7 busy); that of ``ace2`` used
 13 h 0 min on 10 threads (8.8 busy).
+
+Runs r29 and r30
+----------------
+
+The release runs of commit 4e89a1a, clean clones side by side on a 15-core AMD EPYC: ``ace2`` at 11 threads on CPUs
+0-10 and ``ace`` at 4 threads on CPUs 11-14. The table by stage is in ``runs/r29-r30-release-2.0.rst``. ``ace2``
+took 109.7 min to the views (detailed route 46.4, ECO 24.0), 147 min for ``make ace2-signoff`` and 2 h 43 min with
+the release bars; ``ace`` took 117.1 min to the views (detailed route 59.1, ECO 37.5 with a 9.3 min pause for
+memory), 143 min for ``make signoff`` and 2 h 44 min with the release bars.

@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in run r27 for ``ace`` and in run r23 for ``ace2``, and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in runs r27 and r30 for ``ace`` and in runs r23, r26 and r29 for ``ace2`` (r29 and r30 wrote the figures of r26 and r27 again, unchanged), and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -327,3 +327,23 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      -
      -
      - r28-random-init-selftest
+   * - r29, ``ace2`` release run, clean clone
+     - 4e89a1a
+     - GDS, views, sign-off (SIGNOFF PASS), every own check, release (SIGNOFF PASS)
+     - +23.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 11,535.1 (cells)
+     - r29-r30-release-2.0
+   * - r30, ``ace`` release run, clean clone
+     - 4e89a1a
+     - GDS, views, sign-off (SIGNOFF PASS), every own check, release (SIGNOFF PASS)
+     - +36.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,939.8 (cells)
+     - r29-r30-release-2.0

@@ -1,7 +1,30 @@
 # Release history
 
 The releases of `ace` up to 1.1.1 and the first pass of `ace2`, as the project's README described them at the time.
-Paths name the run records in `runs/`. Release 2.0 and its figures are in the README.
+Paths name the run records in `runs/`. The figures of release 2.0 are in the README; its changes are below.
+
+## Release 2.0
+
+Release 2.0 is commit 4e89a1a, built clean for both levels by runs r29 (`ace2`) and r30 (`ace`)
+(`runs/r29-r30-release-2.0.rst`). Changes from 1.1.1, and why:
+
+- The two-lane level `ace2` from the same RTL: the lane count is the define `ACE_LANES` (default 1), with its own
+  flow configuration, outline, sign-off configuration, LEF view and pin table (`runs/r19-lane-define.rst`,
+  `runs/r20-ace2-first-pass.rst`). The netlist of `ace` is unchanged by the define.
+- The release queue holds six records instead of four (`runs/r21-release-queue.rst`). With four, a lane of `ace2`
+  stalled on the workload and the coded rate missed 1,800 MB/s. The change adds cells inside the outlines fixed
+  before it, so the utilization at the floorplan is now 56.09% (`ace`) and 56.23% (`ace2`).
+- The floorplan check holds each level to its frozen outline and prints the utilization as a figure.
+- The scan stage ranks lane 1's clock branches apart, so crossings between lanes get lock-up latches.
+- The `cfg_clk` delay chain is built from BUFx12f hops along a row below the macros, solved for SS and FF together
+  (`runs/r22-ace2-trial.rst`).
+- The ECO adds a 13% slew margin, checks slew again on its own extraction, and repairs only with masters placed at
+  least 20 times, so every new cell takes its pin access from a placed twin.
+- A formal proof that the surviving packer mutant of `ace2` cannot change an output (`make mutant-proof`), and a
+  test that kills its every-cycle variant (`tests/queue_records`).
+- The self-test of the random-start runs uses `pending_stall` for the overfilling packer and asks one of two starts to
+  catch the ungated copy (`runs/r28-random-init-selftest.rst`).
+- `make signoff` gives the sign-off command two thirds of `THREADS` and the own checks the rest.
 
 ## Releases 1.0 to 1.1.1
 

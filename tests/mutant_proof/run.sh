@@ -55,7 +55,9 @@ run_sby() {
   fi
   cp tests/mutant_proof/packer_miter.sv tests/mutant_proof/packer_miter.sby $dir/
   local begun=$(date +%s.%N)
-  (cd $dir && timeout 300 sby -f packer_miter.sby $tasks) > $dir/sby.log 2>&1
+  # sby takes a slot from make's jobserver for each task when MAKEFLAGS names one. Under make -j2 in CI both slots
+  # can be held by other targets, and the second task then waits until the time-out, so sby runs with its own slots.
+  (cd $dir && env -u MAKEFLAGS -u MFLAGS timeout 300 sby -f packer_miter.sby $tasks) > $dir/sby.log 2>&1
   local status=$?
   seconds=$(printf "%.1f" $(echo "$(date +%s.%N) - $begun" | bc))
   if [ $status -eq 124 ]; then

@@ -183,3 +183,14 @@ A clean ``ace2`` run took 2 h 43 min with its release bars, inside the 4 h 30 mi
 against 43.0, sign-off command 17.7 against 27.6. The machines differ, so this record cannot split the gain between
 the machine and the thread count. The ECO router of ``ace2`` took 18.7 min over all its iterations (1,416, 236, 196,
 12, 2 and 0 violations), still walking every routing window of the block.
+
+CI of the release commit
+------------------------
+
+``.ci/run`` on a clean clone of 4e89a1a with an empty HOME (22:47 to 23:11 UTC, beside no other run) failed in 1,427 s: the
+mutant proof's self-test gave "sby timed out after 300 s" on the every-cycle variant. Its proof had failed as it must
+within a second, but the second ``sby`` task, the bounded run on the outputs, never started: ``sby`` takes a slot from
+make's jobserver for each task when ``MAKEFLAGS`` names one, and under ``make ci``'s ``-j2`` both slots were held by
+other targets. A make file of two targets under ``-j2``, one holding its slot for 330 s, reproduced it: the self-test
+of 4e89a1a failed after 300.4 s, and with ``sby`` run without ``MAKEFLAGS`` (commit b8f60ce) it passed in 8.3 s. The
+release runs call ``make`` without ``-j``, so their mutant proof (passed in both) had no jobserver to wait on.

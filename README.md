@@ -23,7 +23,9 @@ Release 2.0 is `ace2` and `ace` signed off from one commit, 4e89a1a. Runs r29 (`
 levels from clean clones with empty build folders (`runs/r29-r30-release-2.0.rst`): `make ace2-signoff` and `make
 signoff` with `SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS (29 checks) and every own check passing, and
 `signoff run --release` gave SIGNOFF PASS (30 checks) on each. `tb/pending` is empty. Commits after 4e89a1a change
-only documents and run records.
+documents and run records, and one test script: the mutant proof now runs `sby` outside make's jobserver, because
+under `make ci`'s `-j2` its self-test waited for a slot until its time-out (commit b8f60ce). The release runs ran it
+outside any jobserver, where it passed.
 
 ## Targets and results
 

@@ -347,3 +347,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      - 5,939.8 (cells)
      - r29-r30-release-2.0
+   * - r31, trial: ``cfg_clk`` solver on extracted clock RC, ``ace`` copy of r30
+     - 4e89a1a plus a trial edit of ``flow/cts.tcl``
+     - clock tree to extraction (``ace2`` copy stopped in detailed route)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - r31-cfg-clk-trial

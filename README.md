@@ -84,7 +84,8 @@ Open:
   exercised from start 1 only; the self-test requires one of the two starts to catch the ungated copy (r28).
 - `ace`'s `cfg_clk` arrives 12.7 to 18.5 ps before `clk` on its extracted layout (r30), over the 10 ps asked. The
   clock tree stage overestimates the capacitance of long clock wires, and `cfg_clk`'s delay chain has more of them
-  than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Hold between the clocks keeps +18.4 ps at FF (r30).
+  than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Hold between the clocks keeps +18.4 ps at FF (r30). A trial
+  solving the balance on extracted clock RC cut the routed gap to 11.9 ps at SS only, and was not adopted (r31).
 - The ECO's router walks every routing window of the block in each iteration, so it takes 18.7 min on `ace2` at 11
   threads for 110 new cells (r29).
 - Timing and power through the register files rest on their typical-only Liberty and stated power, so they are

@@ -402,7 +402,9 @@ register arrivals should lie within 10 ps at SS, TT and FF on the extracted layo
 14.6 and 12.7 ps before ``clk`` (run r30; 18.4, 14.5 and 12.6 ps in run r24). The clock tree stage balances the trees on estimated wires, and estimates
 long clock wires with about 40% more capacitance than they extract with. ``cfg_clk``'s delay chain carries more long
 wire than ``ace``'s narrow ``clk`` tree, so it gains more once routed. On ``ace2`` the wider ``clk`` tree gains about
-as much, and the error cancels. Paths between the clocks keep at least 20.1 ps of hold at FF on ``ace``.
+as much, and the error cancels. Paths between the clocks keep at least 20.1 ps of hold at FF on ``ace``. Solving the
+balance on one extracted clock wire model cut ``ace``'s routed gap to 11.9 ps at SS and 7.2 ps at FF, not below
+10 ps, and was not adopted (run r31).
 
 The skew between the ``clk`` and ``cfg_clk`` ports is at most 20 ps in every mode. The constraints apply it as
 inter-clock uncertainty on top of the 30 ps setup and 8 ps hold uncertainty, so a path between the two clocks sees

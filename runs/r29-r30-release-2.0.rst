@@ -194,3 +194,5 @@ make's jobserver for each task when ``MAKEFLAGS`` names one, and under ``make ci
 other targets. A make file of two targets under ``-j2``, one holding its slot for 330 s, reproduced it: the self-test
 of 4e89a1a failed after 300.4 s, and with ``sby`` run without ``MAKEFLAGS`` (commit b8f60ce) it passed in 8.3 s. The
 release runs call ``make`` without ``-j``, so their mutant proof (passed in both) had no jobserver to wait on.
+``.ci/run`` on a clean clone of 305f3f7 (the fix and these records) then passed in 1,435 s, alone on the machine,
+with an empty HOME.

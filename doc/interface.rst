@@ -47,13 +47,13 @@ the ``shift`` mode every port has 3.0 ns in and out against the 10 ns test clock
    * - ``clk``
      - in
      - 1
-     - core, 1.111 ns
+     - core, 1.111 ns, 50% duty cycle
      - west
      -
    * - ``cfg_clk``
      - in
      - 1
-     - config, 2.222 ns, rising edges on every other ``clk`` rising edge
+     - config, 2.222 ns, 50% duty cycle, rising edges on every other ``clk`` rising edge
      - west
      -
    * - ``rst_n``
@@ -267,7 +267,8 @@ with ``tuser[3]`` = 1. A substream holds 2 to 40,962 bytes, so a last beat is ne
 - For each lane and level, every beat of block k leaves before any beat of block k+1.
 - Each lane serves its waiting substreams round robin in level order, starting after the level it sent last. After
   a core reset it starts at level 0, so if the first block a lane takes after a core reset is empty, its eight beats
-  leave in level order 0 to 7.
+  leave in level order 0 to 7. The lane merge picks the beats, and up to three beats of a lane that it has picked
+  wait between it and m_axis.
 - Beyond that, the order between substreams (different levels or lanes) is free.
 - ``m_axis_tvalid`` and the data stay stable until ``m_axis_tready`` takes the beat. ``m_axis_tready`` only enables
   the output skid buffer, so the outputs do not depend on it combinationally. Backpressure stalls the lanes and then
@@ -317,7 +318,8 @@ The AXI4-Lite slave has an 8-bit address and 32-bit data on ``cfg_clk``. The who
      - CTRL
      - RW
      - 0x00000000
-     - [l] order of lane l (0 = order-0, 1 = order-1). Bits of absent lanes read 0.
+     - [l] order of lane l (0 = order-0, 1 = order-1). Bits of absent lanes read 0. Other bits read 0 and ignore
+       writes.
    * - 0x08
      - STATUS
      - RO, W1C
@@ -344,7 +346,10 @@ The AXI4-Lite slave has an 8-bit address and 32-bit data on ``cfg_clk``. The who
    * - [1:0]
      - busy
      - RO
-     - lane l holds accepted input that has not yet left on m_axis
+     - lane l holds accepted input that has not yet left on m_axis. Registered, so it rises one core edge after
+       s_axis accepts a beat with a kept byte or TLAST and falls one core edge after the lane's last outstanding
+       beat leaves. It stays 1 while a block is open. Ignored and dropped beats do not set it, and an absorbed
+       TLAST beat sets it until the lane takes that beat.
    * - [5:4]
      - overrun
      - W1C
@@ -358,13 +363,15 @@ Every other bit reads 0. Bits of absent lanes read 0.
 
 - Every response is OKAY. Unmapped addresses read 0 and ignore writes.
 - A byte lane whose WSTRB bit is 0 is not written.
-- The read and write channels are independent. AWVALID and WVALID may come in either order or together. A read and
-  a write may complete in the same cycle, and a read of a register written in that cycle returns the old value.
+- The read and write channels are independent. AWVALID and WVALID may come in either order or together. A read
+  returns the value at the edge that accepts AR. A write takes effect at the edge that raises BVALID, so a read
+  accepted at that edge or earlier returns the old value, and one accepted later the new value.
 - A CTRL write takes effect no later than the edge at which BVALID is asserted.
 - Busy, the sticky bits and the counters are ``clk`` registers read over the synchronous path, so a read returns a
   value from one core edge. A counter is never torn.
-- BLOCKS increments when a block's end reaches the coders (its flush starts). Empty blocks and both parts of a split
-  block count, and an absorbed TLAST beat does not.
+- BLOCKS increments when a block's end reaches the coders (its flush starts). This falls after s_axis accepts the
+  block's last byte or its TLAST beat, and before the block's first last beat leaves on m_axis. Empty blocks and both
+  parts of a split block count, and an absorbed TLAST beat does not.
 
 Write 1 to clear
 ~~~~~~~~~~~~~~~~
@@ -373,13 +380,17 @@ Writing 1 to a W1C bit clears it during exactly one core cycle, the first one af
 in that same cycle wins, so the bit stays set. An event in any later cycle sets the bit again. A read accepted after
 the write's response returns the cleared bit unless such an event occurred. Writing 0 changes nothing.
 
+The TDEST event falls in the core cycle after the edge that accepts the beat. The overrun event falls in the core
+cycle after the lane's feed takes the 65,537th byte, which can be many cycles after s_axis accepts it.
+
 Resets
 ------
 
 Each reset port is active low and asserted asynchronously. Inside, it passes a two-flop synchronizer of its own
 clock. The config reset takes effect at the second ``cfg_clk`` edge that samples ``cfg_rst_n`` low and ends at the
 second edge that samples it high. The core reset has one more register stage after its synchronizer, so it takes
-effect at the third ``clk`` edge that samples ``rst_n`` low and ends at the third edge that samples it high. Up to
+effect at the third ``clk`` edge that samples ``rst_n`` low and ends at the third edge that samples it high. A pulse
+that k edges of its clock sample low gives a reset of k cycles, and a pulse that no edge samples is missed. Up to
 that point the logic behind the port works normally, and a transfer that completes then is lost with the rest of the
 domain's state. While the synchronized reset is high, every ready and
 valid output of its domain is 0, so no port takes a transfer in reset. From the first cycle after it ends, the ready
@@ -405,7 +416,8 @@ outputs are 1 and a transfer offered then is accepted.
      - 0, so blocks accepted during and after it use order-0 until CTRL is written
    * - AXI4-Lite
      - served normally
-     - AWREADY, WREADY, ARREADY, BVALID and RVALID 0, and a transaction in progress is dropped
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID 0, and a transaction in progress is dropped. ``cfg_rst_n`` is the
+       reset of the AXI4-Lite interface, so the master resets with it and starts again after it.
 
 After a core reset the first block is coded from the initial state and matches the model. No beat of a block cut by
 the reset leaves after the reset.
@@ -426,8 +438,8 @@ Where requests meet
      - the new block starts from the initial state, nothing of the old block carries over
    * - CTRL write against a block start
      - the order is the one at acceptance of the beat with the block's first kept byte (or its byteless TLAST). A
-       block accepted before the write's W handshake uses the old order, one accepted after BVALID the new order,
-       and one in between either.
+       block accepted at or before the edge of the write's W handshake uses the old order, one accepted after the
+       edge that raises BVALID the new order, and one in between either.
    * - status event against W1C of the same bit
      - the clear is applied in exactly one core cycle, and an event in that cycle or later leaves the bit set
    * - AXI4-Lite read and write together

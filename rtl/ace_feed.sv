@@ -32,6 +32,8 @@ module ace_feed (
   logic [2:0]  count_q;
   logic        full_q;
   logic        pop;
+  logic        pop_both;     // the head beat and a TKEEP = 0 TLAST beat behind it
+  logic [2:0]  pop_count;
   logic [2:0]  count_next;
 
   always_ff @(posedge clk) begin
@@ -43,7 +45,8 @@ module ace_feed (
     end
   end
 
-  assign count_next = count_q + {2'b00, push_valid} - {2'b00, pop};
+  assign pop_count  = {1'b0, pop & pop_both, pop & ~pop_both};
+  assign count_next = count_q + {2'b00, push_valid} - pop_count;
 
   // Full is a register, so a FIFO that pops while full takes no push in the
   // same cycle. This keeps the byte picker off the input stage timing path.
@@ -55,7 +58,7 @@ module ace_feed (
       full_q          <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {1'b0, push_valid};
-      read_pointer_q  <= read_pointer_q + {1'b0, pop};
+      read_pointer_q  <= read_pointer_q + pop_count[1:0];
       count_q         <= count_next;
       full_q          <= count_next == 3'd4;
     end
@@ -81,6 +84,15 @@ module ace_feed (
   assign remaining  = fifo_keep[read_pointer_q] & ~taken_q;
   assign pick       = remaining & (~remaining + 8'd1);
   assign beat_done  = (remaining & ~pick) == 8'd0;
+
+  // NEXT BEAT
+  // A TKEEP = 0 TLAST beat already queued behind the head closes the block on
+  // the head's last byte and leaves with it, so it never takes a cycle.
+  logic [1:0]  next_pointer;
+  logic        next_closes;
+
+  assign next_pointer = read_pointer_q + 2'd1;
+  assign next_closes  = (count_q >= 3'd2) & (fifo_keep[next_pointer] == 8'd0) & fifo_last[next_pointer];
 
   always_comb begin
     pick_byte = 8'd0;
@@ -108,7 +120,8 @@ module ace_feed (
   assign byte_token = head_valid & (remaining != 8'd0);
   assign end_token  = head_valid & (remaining == 8'd0) & ~absorb_q;
   assign split      = byte_count_q == 16'hffff;
-  assign byte_last  = (beat_done & head_last) | split;
+  assign pop_both   = byte_token & beat_done & ~head_last & next_closes;
+  assign byte_last  = (beat_done & head_last) | pop_both | split;
   assign pop        = advance & head_valid & beat_done;
 
   always_ff @(posedge clk) begin
@@ -132,7 +145,7 @@ module ace_feed (
         tok_valid_q <= byte_token | end_token;
         if (byte_token) begin
           open_q       <= ~byte_last;
-          absorb_q     <= split & ~(beat_done & head_last);
+          absorb_q     <= split & ~(beat_done & head_last) & ~pop_both;
           byte_count_q <= byte_last ? 16'd0 : (byte_count_q + 16'd1);
         end else if (head_valid) begin
           open_q       <= 1'b0;

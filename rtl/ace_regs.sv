@@ -107,7 +107,9 @@ module ace_regs #(
     end
   end
 
-  assign lane_order = ctrl_q;
+  // The register clears one cfg_clk edge after the reset takes effect, so the
+  // core sees the order bits gated from that edge on.
+  assign lane_order = ctrl_q & {2{~cfg_rst}};
 
   // CLEAR REQUEST TOGGLES
   logic [2:0] clear_toggle_q;

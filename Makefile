@@ -109,8 +109,10 @@ place: $(BUILD)/5_place.odb
 # REPORTS
 loops: $(BUILD)/5_place.odb
 	LOOP_DB=$< LOOP_SDC=$(FLOW_SDC) $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee $(LOGS)/loops.log
+	@grep -q "^LOOP PASS" $(LOGS)/loops.log
 
-# The loop report must fail on a copy whose level 6 loop registers were renamed, and on a multicycle level 3 loop
+# The loop report must fail on a copy whose level 6 loop registers were renamed, on a multicycle level 3 loop, and
+# on a clk period of 400 ps, at which every loop misses.
 loops-selftest: $(BUILD)/5_place.odb
 	LOOP_DB=$< SELFTEST_DIR=$(BUILD)/selftest $(OPENROAD) scripts/loop_report_selftest.tcl 2>&1 | tee $(LOGS)/loops_selftest.log
 	! LOOP_DB=$(BUILD)/selftest/loops_broken.odb LOOP_SDC=$(FLOW_SDC) $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee -a $(LOGS)/loops_selftest.log
@@ -119,6 +121,10 @@ loops-selftest: $(BUILD)/5_place.odb
 	  > $(BUILD)/selftest/loops_multicycle.sdc
 	! LOOP_DB=$< LOOP_SDC=$(BUILD)/selftest/loops_multicycle.sdc $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee -a $(LOGS)/loops_selftest.log
 	grep -q "^LOOP lane 0 level 3 is timed over" $(LOGS)/loops_selftest.log
+	sed -E 's/^(create_clock -name clk -period )[0-9.]+ /\1400 /' $(FLOW_SDC) > $(BUILD)/selftest/loops_short_period.sdc
+	grep -q "^create_clock -name clk -period 400 " $(BUILD)/selftest/loops_short_period.sdc
+	! LOOP_DB=$< LOOP_SDC=$(BUILD)/selftest/loops_short_period.sdc $(OPENROAD) scripts/loop_report.tcl 2>&1 | tee -a $(LOGS)/loops_selftest.log
+	grep -Eq "^LOOP negative slack on ([0-9]+) of \1 loops" $(LOGS)/loops_selftest.log
 
 # The configuration order bits cross from the west edge to the input stage in one core period.
 order-path: $(BUILD)/5_place.odb
@@ -284,7 +290,7 @@ own-checks: gds views
 	SCAN_DB=$(BUILD)/final.odb PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) SELFTEST_DIR=$(BUILD)/selftest \
 	  $(OPENROAD) scripts/check_floorplan_selftest.tcl || status=1; \
 	$(MAKE) loops-routed || status=1; \
-	scripts/view_slack.sh $(foreach corner,slow typical fast,$(LOGS)/12_views_$(corner).log) || status=1; \
+	scripts/view_slack.sh $(foreach corner,slow typical fast,$(LOGS)/12_views_$(corner).log $(LOGS)/12_views_shift_$(corner).log) || status=1; \
 	scripts/view_slack.sh --selftest $(LOGS)/12_views_slow.log || status=1; \
 	$(MAKE) check-lef-selftest || status=1; \
 	$(MAKE) random-init || status=1; \

@@ -309,25 +309,35 @@ Views
 -----
 
 ``make views`` writes the GDS (``build/ace/final.gds``) and the views (``build/ace/views``) from the final database
-and builds the C model, and ``make signoff`` builds them before it runs sign-off. The timing views are written at SS (0.63 V, 100 C), TT
-(0.70 V, 25 C) and FF (0.77 V, 0 C), one corner per OpenROAD session, because a session with several corners gives
-the fast view the slow clock-to-output delays. The file names carry ``slow``, ``typical`` and ``fast``, and the
-LEF and netlist come from the TT session, and the SDC of each mode from a session of its own.
+and builds the C model, and ``make signoff`` builds them before it runs sign-off. The Liberty views are written for
+both modes at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one mode and corner per OpenROAD session,
+because a session with several corners gives the fast view the slow clock-to-output delays. The file names carry
+``slow``, ``typical`` and ``fast``. The LEF and netlist come from the func session at TT, and the SDC of each mode
+from a session of its own.
 
-=======  ========================  =============================================================================
-View     Files                     Note
-=======  ========================  =============================================================================
-GDS      ``final.gds``             the register files are empty black boxes, so their layout must be merged in
-LEF      ``ace.lef``               the fixed pins, and obstructions that cover the die on M1 to M7 outside the pins
-Liberty  ``ace_<corner>.lib``      timing models written from an SDC without the clock ports' driving cell
-netlist  ``ace.v``                 final netlist with the scan chains stitched
-SPEF     ``ace_<corner>.spef``     the same wires at all corners, because ASAP7 has one set of extraction rules
-SDC      ``ace_<mode>.sdc``        func and shift, as sign-off reads them, with the reference pins resolved
-C model  ``ace_model.c``, ``.h``   in ``model/``, defines the coded bytes, tested by ``make -C model test``
-=======  ========================  =============================================================================
+=======  ==========================  =============================================================================
+View     Files                       Note
+=======  ==========================  =============================================================================
+GDS      ``final.gds``               the register files are empty black boxes, so their layout must be merged in
+LEF      ``ace.lef``                 the fixed pins, and obstructions that cover the die on M1 to M7 outside the pins
+Liberty  ``ace_<corner>.lib``        func mode, written from an SDC without the clock ports' driving cell
+Liberty  ``ace_shift_<corner>.lib``  shift mode, from the shift SDC without driving cells, ``scan_en`` left free
+netlist  ``ace.v``                   final netlist with the scan chains stitched
+SPEF     ``ace_<corner>.spef``       the same wires at all corners, because ASAP7 has one set of extraction rules
+SDC      ``ace_<mode>.sdc``          func and shift, as sign-off reads them, with the reference pins resolved
+C model  ``ace_model.c``, ``.h``     in ``model/``, defines the coded bytes, tested by ``make -C model test``
+=======  ==========================  =============================================================================
 
-The register files come with a typical-only Liberty, which each corner's view uses under the 10% derate, so timing
-through them is an estimate at all three corners.
+The func views hold ``scan_en`` low, as the func constraints do, so they have no arc to ``scan_out`` and no check at
+``scan_en``. Their checks at ``scan_in`` remain, because the kit's scan flop has a check at SI that does not depend
+on SE. A chip that times scan shift must use the shift views. They are written from the shift constraints with
+``scan_en`` left free, as in the flow, and carry an arc from ``clk`` and one from ``scan_en`` to every ``scan_out``
+bit, and setup and hold checks at every ``scan_in`` bit and at ``scan_en``. Held high, ``scan_en`` would have no
+check, and OpenSTA would pass no clock edge through the clock gates whose test enable it drives, so only the chain
+ends on ungated clocks would stay in the view. A view session fails when a shift view lacks any of these arcs.
+
+The register files come with a typical-only Liberty, which every view uses under the 10% derate, so timing through
+them is an estimate at all three corners.
 
 Open items
 ----------

@@ -121,16 +121,26 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 gds: $(BUILD)/final.gds
 
 # VIEWS
-# Each corner is written in a session of its own, because a session with several corners gives the fast view the
-# slow clock-to-output delays.
-$(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/undriven.sdc FORCE
+# The shift views leave scan_en free, as the flow does. Held high, it would get no check of its own, and the clock
+# gates, whose test enable it drives, would pass no clock edge in OpenSTA, so the gated flops would drop out.
+$(BUILD)/shift_view.sdc: constraints/shift.sdc
+	@mkdir -p $(BUILD)
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis 1 \[get_ports scan_en\]/d' $< > $@
+	@grep -q '^set_driving_cell' $< && grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $< || \
+	  { echo "shift_view.sdc: no set_driving_cell or case analysis on scan_en found in $<"; exit 1; }
+
+# Each corner and mode is written in a session of its own, because a session with several corners gives the fast
+# view the slow clock-to-output delays. The func session of a corner extracts the SPEF that its shift session reads.
+$(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/undriven.sdc $(BUILD)/shift_view.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl flow/abstract.tcl flow/mode_sdc.tcl $(MODE_SDC))
 
 $(VIEWS)/ace.lef: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$(corner).log &&) true
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_shift_$(corner).log &&) true
 	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/12_sdc_$(mode).log &&) true
-	@test -f $@ && test -f $(VIEWS)/ace_slow.lib && test -f $(VIEWS)/ace_fast.lib && test -f $(VIEWS)/ace_shift.sdc
+	@test -f $@ && test -f $(VIEWS)/ace_shift.sdc && \
+	  $(foreach corner,$(VIEW_CORNERS),test -f $(VIEWS)/ace_$(corner).lib && test -f $(VIEWS)/ace_shift_$(corner).lib &&) true
 	scripts/check_lef.py $@ 2>&1 | tee $(LOGS)/12_check_lef.log
 
 views: $(VIEWS)/ace.lef
@@ -182,7 +192,7 @@ $(BUILD)/loop_report_routed.tcl: scripts/loop_report.tcl
 loops-routed: $(BUILD)/final.odb $(VIEWS)/ace.lef $(BUILD)/loop_report_routed.tcl
 	LOOP_DB=$< LOOP_SDC=$(FLOW_SDC) LOOP_SPEF=$(VIEWS)/ace_slow.spef \
 	  $(OPENROAD) $(BUILD)/loop_report_routed.tcl 2>&1 | tee $(LOGS)/loops_routed.log
-	@grep -q "^LOOP lanes" $(LOGS)/loops_routed.log
+	@grep -q "^LOOP PASS" $(LOGS)/loops_routed.log
 
 # Worst hold of the final design for a range of the chip's driving cells, one session per choice and corner.
 DRIVER_JOBS ?= 7

@@ -23,7 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # WORST SLACK
-# A lane counts as built when any of its cells exists, and every level of a built lane must show its loop.
+# A lane counts as built when any of its cells exists, and every level of a built lane must show its loop, with a
+# slack of zero or more.
 set lanes {}
 foreach lane {0 1} {
   if {[llength [get_cells -quiet -hierarchical "*u_lane$lane/*"]] > 0} {
@@ -35,6 +36,7 @@ if {[llength $lanes] == 0} {
   exit 1
 }
 set missing 0
+set negative 0
 foreach lane $lanes {
   foreach level {0 1 2 3 4 5 6 7} {
     set paths {}
@@ -50,6 +52,9 @@ foreach lane $lanes {
     set path [lindex $paths 0]
     set slack [expr {[$path slack] * 1e9}]
     puts [format "LOOP lane %d level %d slack_ns %.3f" $lane $level $slack]
+    if {$slack < 0} {
+      incr negative
+    }
 
     # A loop must be timed in one period, so a path under set_max_delay or a multicycle window counts as missing.
     set period [expr {[get_property [$path target_clk] period] * 1e-12}]
@@ -60,8 +65,15 @@ foreach lane $lanes {
     }
   }
 }
-puts "LOOP lanes [llength $lanes] loops [expr {8 * [llength $lanes]}]"
+set loops [expr {8 * [llength $lanes]}]
+puts "LOOP lanes [llength $lanes] loops $loops"
 if {$missing > 0} {
   puts "LOOP no single-period path found for $missing loops"
+}
+if {$negative > 0} {
+  puts "LOOP negative slack on $negative of $loops loops"
+}
+if {$missing > 0 || $negative > 0} {
   exit 1
 }
+puts "LOOP PASS every loop met in one period"

@@ -17,7 +17,7 @@ enum {
     KIND_END = 15
 };
 
-enum { FORMULA_RUNS = 0, FORMULA_RANDOM = 1, FORMULA_TEXT = 2 };
+enum { FORMULA_RUNS = 0, FORMULA_RANDOM = 1, FORMULA_TEXT = 2, FORMULA_LETTERS = 3 };
 
 typedef struct {
     uint32_t high;  /* bits 95:64 */
@@ -80,6 +80,8 @@ static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
         return (uint8_t)((index & 63) == 63 ? 0x62 + (index >> 6) % 5 : 0x61);
     case FORMULA_RANDOM:
         return (uint8_t)(mix(seed, index) >> 24);
+    case FORMULA_LETTERS:
+        return (uint8_t)(0x61 + mix(seed, index) % 26);
     default:
         return (uint8_t)(0x60 | mix(seed, index) >> 28);
     }
@@ -1052,6 +1054,178 @@ static void case_empty_burst(void)
     case_close();
 }
 
+/* ==== RATE CASES ==== */
+
+/* Rate cases hold one order, and lane 1 repeats lane 0 where both lanes are used. */
+static void case_letters_then_random(void)
+{
+    ace_statistics statistics;
+    int lane;
+
+    case_open("letters_then_random");
+    ace_statistics_clear();
+    for (lane = 0; lane < 2; lane++) {
+        int block_index;
+
+        add_pattern_block(lane, 0, FORMULA_LETTERS, 7, ACE_BLOCK_MAX / 8);
+        for (block_index = 0; block_index < 4; block_index++)
+            add_pattern_block(lane, 0, FORMULA_RANDOM, 8 + block_index, 2048 / 8);
+    }
+    case_close();
+    ace_statistics_read(&statistics);
+    printf("letters_then_random: longest pending run %u bytes\n", statistics.pending_max);
+}
+
+/* Random blocks of whole beats, each from its own stretch of the random formula. */
+static void add_random_blocks(int lane, unsigned count, unsigned beats_min, unsigned beats_max, int tail_byteless)
+{
+    uint8_t data[8] = {0};
+    uint32_t start = 0;
+    unsigned block_index;
+
+    for (block_index = 0; block_index < count; block_index++) {
+        uint32_t beats = rng_between(beats_min, beats_max);
+        int position;
+
+        for (position = 0; position < 8; position++)
+            data[position] = (uint8_t)rng();
+        block_begin(lane, 0);
+        block_pattern(FORMULA_RANDOM, 5, start, beats, !tail_byteless);
+        if (tail_byteless)
+            block_beat(0, data, 1);
+        block_end();
+        start += 8 * beats;
+    }
+}
+
+static void case_tlast_empty(void)
+{
+    uint8_t data[8];
+    int lane;
+
+    case_open("tlast_empty");
+    rng_seed(151);
+    add_random_blocks(0, 300, 1, 30, 1);
+    case_close();
+
+    case_open("tlast_on_data");
+    rng_seed(151);
+    add_random_blocks(0, 300, 1, 30, 0);
+    case_close();
+
+    case_open("tlast_empty_short");
+    rng_seed(152);
+    add_random_blocks(0, 600, 1, 1, 1);
+    case_close();
+
+    /* two lanes need blocks of at least 16 bytes to keep the output free */
+    case_open("tlast_empty_lanes2");
+    for (lane = 0; lane < 2; lane++) {
+        rng_seed(153);
+        add_random_blocks(lane, 150, 2, 30, 1);
+    }
+    case_close();
+
+    /* 65,536 bytes closed by the split, then the TLAST beat that the lane absorbs */
+    case_open("tlast_absorbed");
+    memset(data, 0, sizeof data);
+    for (lane = 0; lane < 2; lane++) {
+        int block_index;
+
+        block_begin(lane, 0);
+        block_pattern(FORMULA_RANDOM, 6, 0, ACE_BLOCK_MAX / 8, 0);
+        block_beat(0, data, 1);
+        block_end();
+        for (block_index = 0; block_index < 4; block_index++)
+            add_pattern_block(lane, 0, FORMULA_RANDOM, 16 + block_index, 2048 / 8);
+    }
+    case_close();
+}
+
+static unsigned bits_set(unsigned value)
+{
+    unsigned count = 0;
+
+    for (; value; value &= value - 1)
+        count++;
+    return count;
+}
+
+/* One kept byte per beat on average: the keep counts repeat 2, 0, 1, 1, 3, 0, 0, 1, 2, 0 and the last beat of
+   each block is the TKEEP = 0 beat that carries TLAST. */
+static void case_tlast_empty_sparse(void)
+{
+    static const unsigned counts[] = {2, 0, 1, 1, 3, 0, 0, 1, 2, 0};
+    const size_t period = sizeof counts / sizeof counts[0];
+    int block_index;
+
+    case_open("tlast_empty_sparse");
+    rng_seed(154);
+    for (block_index = 0; block_index < 100; block_index++) {
+        size_t count = 10 * rng_between(1, 24);
+        size_t used = 0, beat = 0;
+
+        fill_random(scratch, count);
+        block_begin(0, 0);
+        while (used < count || beat % period != 0) {
+            uint8_t data[8];
+            unsigned keep = 0;
+            int position;
+
+            while (bits_set(keep) < counts[beat % period])
+                keep |= 1u << rng_below(8);
+            for (position = 0; position < 8; position++)
+                data[position] = keep >> position & 1 ? scratch[used++] : (uint8_t)rng();
+            block_beat(keep, data, used == count && beat % period == period - 1);
+            beat++;
+        }
+        block_end();
+    }
+    case_close();
+}
+
+/* One beat of eight bytes, coded once with order-0 and once with order-1. The draw is kept only when most
+   substreams differ, so the output tells the order. */
+static void case_config_reset_order(void)
+{
+    uint8_t bytes[8];
+    unsigned differ = 0;
+    uint32_t seed;
+    int lane;
+
+    for (seed = 160; differ < 6; seed++) {
+        ace_stream plain[ACE_LEVELS], context[ACE_LEVELS];
+        int level;
+
+        rng_seed(seed);
+        fill_random(bytes, sizeof bytes);
+        memset(plain, 0, sizeof plain);
+        memset(context, 0, sizeof context);
+        ace_encode_block(bytes, sizeof bytes, 0, plain);
+        ace_encode_block(bytes, sizeof bytes, 1, context);
+        differ = 0;
+        for (level = 0; level < ACE_LEVELS; level++) {
+            if (plain[level].len != context[level].len || memcmp(plain[level].data, context[level].data,
+                                                                 plain[level].len))
+                differ++;
+            ace_stream_free(&plain[level]);
+            ace_stream_free(&context[level]);
+        }
+    }
+    case_open("config_reset_order");
+    for (lane = 0; lane < 2; lane++) {
+        int order;
+
+        for (order = 0; order < 2; order++) {
+            block_begin(lane, order);
+            block_beat(0xFF, bytes, 1);
+            block_end();
+        }
+    }
+    case_close();
+    printf("config_reset_order: %u of %d substreams differ between the orders\n", differ, ACE_LEVELS);
+}
+
 int main(void)
 {
     case_workload();
@@ -1072,5 +1246,9 @@ int main(void)
     case_reset_sweep();
     case_reset_order();
     case_empty_burst();
+    case_letters_then_random();
+    case_tlast_empty();
+    case_tlast_empty_sparse();
+    case_config_reset_order();
     return 0;
 }

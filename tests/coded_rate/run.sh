@@ -21,7 +21,8 @@ module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 VERILOG
 
-# Two-lane build of the sign-off bench with the probe bound into each lane
+# Two-lane build of the sign-off bench with the probe bound into each lane. Both
+# levels have the same file list.
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/ace2.json"))["files"]))')
 if [ $? -ne 0 ] || [ -z "$rtl" ]; then
   echo "no file list in designs/ace2.json"
@@ -109,21 +110,118 @@ measure() {
   fi
 }
 
+# OWN RATE BENCH
+# The rate bench holds s_axis_tvalid and m_axis_tready high from the first beat
+# to the last, so every lane must code a byte in every cycle of its window at
+# the coders. A lost cycle is one of the window without a coded byte.
+build_rate_bench() {
+  local level=$1
+  local defines=
+  if [ $level = ace2 ]; then
+    defines=-DACE_LANES=2
+  fi
+  rm -rf $build/$level
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $defines --top-module ace_rate_tb \
+    -Mdir $build/$level $rtl tb/macros/*.v $build/icg_cell.v tests/coded_rate/ace_rate_tb.sv \
+    tests/coded_rate/ace_coded_probe.sv > $build/$level.build.log 2>&1
+}
+
+rate_run() {
+  local level=$1
+  local name=$2
+  shift 2
+  local log=$build/$level.$name.log
+  local lanes=1
+  if [ $level = ace2 ]; then
+    lanes=2
+  fi
+  bench_ok=1
+  lost_total=-1
+
+  timeout 120 $build/$level/Vace_rate_tb "$@" +period_ns=$period > $log 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || [ "$(grep -v '^- \|^CODED ' $log | tail -1)" != "BENCH PASS" ] || \
+      grep -q 'BENCH FAIL\|%Error\|Assertion failed' $log; then
+    bench_ok=0
+    echo "$level $name: bench did not pass (exit $status)"
+    grep -v '^- \|^CODED ' $log | tail -4 | sed 's/^/    /'
+    return
+  fi
+
+  # CODED lines name the lane by its instance, CASE lines give the bytes sent.
+  local result
+  result=$(awk -v period=$period -v lanes=$lanes -v run="$level $name" '
+    /^CASE lane / { sent[$3] = $7 }
+    /^CODED / {
+      if (NF != 8 || $3 != "first" || $5 != "last" || $7 != "bytes") bad = 1
+      lane = $2 ~ /u_lane1\./ ? 1 : 0
+      seen[lane]++
+      first[lane] = $4; last[lane] = $6; coded[lane] = $8
+    }
+    END {
+      for (lane = 0; lane < lanes; lane++) {
+        if (seen[lane] != 1 || !(lane in sent) || coded[lane] == 0) { bad = 1; continue }
+        cycles = last[lane] - first[lane] + 1
+        lost = cycles - coded[lane]
+        printf "%s lane %d: %d bytes in %d cycles at the coders, %d lost, %.1f MB/s\n", run, lane,
+          coded[lane], cycles, lost, 1000 * coded[lane] / (cycles * period)
+        if (coded[lane] != sent[lane]) {
+          printf "%s lane %d: %d bytes sent, %d coded\n", run, lane, sent[lane], coded[lane]
+          bad = 1
+        }
+        total += lost
+      }
+      if (bad) exit 1
+      printf "TOTAL %d\n", total
+    }' $log)
+  if [ $? -ne 0 ]; then
+    echo "$result" | grep -v '^TOTAL '
+    echo "$level $name: probe lines missing or unparsable"
+    bench_ok=0
+    return
+  fi
+  echo "$result" | grep -v '^TOTAL '
+  lost_total=$(echo "$result" | awk '/^TOTAL / { print $2 }')
+}
+
 # SELF-TEST
 # Most of the rates run codes on one lane at a time, first from the
 # block-serial source and last with back-to-back blocks on lane 0, so its
 # window must fall below the threshold. Only a clean run whose rate check
 # fails counts, so that a broken bench or probe cannot pass for a slow coder.
+#
+# The rate bench sends blocks with TLAST on a data beat, one kept byte per
+# beat, with an idle cycle after every 1,000 beats, so its lost-cycle check
+# must count exactly those gaps.
 if [ $selftest = 1 ]; then
+  passed=0
+  failed=0
   measure rates +test=rates
   if [ $bench_ok = 1 ] && [ $probe_ok = 1 ] && [ $rate_ok = 0 ]; then
-    echo "SELFTEST PASSED"
-    echo "1 passed, 0 failed"
-    exit 0
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
   fi
-  echo "SELFTEST FAILED"
-  echo "0 passed, 1 failed"
-  exit 1
+  if build_rate_bench ace; then
+    rate_run ace gaps +case=tlast_on_data +beat_bytes=1 +gap_every=1000
+    echo "ace gaps: $lost_total cycles lost for 36 gaps"
+    if [ $bench_ok = 1 ] && [ $lost_total -eq 36 ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  else
+    tail -20 $build/ace.build.log
+    failed=$((failed + 1))
+  fi
+  if [ $failed -eq 0 ]; then
+    echo "SELFTEST PASSED"
+  else
+    echo "SELFTEST FAILED"
+  fi
+  echo "$passed passed, $failed failed"
+  [ $failed -eq 0 ]
+  exit
 fi
 
 # WORKLOAD
@@ -148,6 +246,47 @@ else
   echo "workload: FAIL  ${bytes:-no} bytes coded, ${accepted:-no} bytes accepted"
   failed=$((failed + 1))
 fi
+
+# RATE CASES
+# A pending run of 359 bytes in a block of lowercase letters, then random
+# blocks. Blocks closed by a TKEEP = 0 beat with TLAST, after full beats, after
+# single 8-byte beats, after beats of one kept byte on average, and after a
+# 65,536-byte split, where the lane absorbs the beat. The same blocks with TLAST
+# on their last data beat show the rate without the empty beat.
+for level in ace ace2; do
+  if ! build_rate_bench $level; then
+    tail -20 $build/$level.build.log
+    echo "$level: rate bench build failed"
+    failed=$((failed + 1))
+    continue
+  fi
+  if [ $level = ace ]; then
+    runs=("letters_then_random +case=letters_then_random +beat_bytes=1"
+          "tlast_on_data +case=tlast_on_data"
+          "tlast_empty +case=tlast_empty"
+          "tlast_empty_short +case=tlast_empty_short"
+          "tlast_empty_sparse +case=tlast_empty_sparse"
+          "tlast_absorbed +case=tlast_absorbed")
+  else
+    runs=("letters_then_random +case=letters_then_random +beat_bytes=2"
+          "tlast_empty_lanes2 +case=tlast_empty_lanes2"
+          "tlast_absorbed +case=tlast_absorbed")
+  fi
+  for run in "${runs[@]}"; do
+    read name arguments <<< "$run"
+    rate_run $level $name $arguments
+    if [ $bench_ok = 0 ]; then
+      echo "$level $name: FAIL  no rate measured"
+      failed=$((failed + 1))
+    elif [ $lost_total -eq 0 ]; then
+      echo "$level $name: pass  no cycle lost"
+      passed=$((passed + 1))
+    else
+      echo "$level $name: FAIL  $lost_total lost $([ $lost_total -eq 1 ] && echo cycle || echo cycles)"
+      failed=$((failed + 1))
+    fi
+  done
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

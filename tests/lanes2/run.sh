@@ -64,5 +64,26 @@ for run in "${runs[@]}"; do
   fi
 done
 printf "total %.2f s\n" $(echo "$(date +%s.%N) - $total_start" | bc)
+
+# CONFIG RESET BENCH
+rm -rf $build/config_reset
+if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DACE_LANES=2 --top-module ace_config_reset_tb \
+    -Mdir $build/config_reset $rtl tb/macros/*.v $build/icg_cell.v tests/config_reset/ace_config_reset_tb.sv \
+    > $build/config_reset.build.log 2>&1; then
+  timeout 120 $build/config_reset/Vace_config_reset_tb +period_ns=1.111 2>&1 | grep -v '^- ' | \
+    tee $build/config_reset.log
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' $build/config_reset.log | tail -1)
+else
+  tail -20 $build/config_reset.build.log
+  summary=
+fi
+if [ -n "$summary" ]; then
+  read more_passed _ more_failed _ <<< "$summary"
+  passed=$((passed + more_passed))
+  failed=$((failed + more_failed))
+else
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

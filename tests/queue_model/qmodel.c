@@ -184,6 +184,8 @@ typedef struct {
 static const char *stream_name = "workload";
 static const char *records_path;
 static size_t lane_bytes, block_size = 2048;
+static int active_lanes = LANES, letters, inject_level = -1;
+static unsigned inject_length;
 static pattern_block *patterns[LANES];
 static int pattern_count;
 
@@ -252,6 +254,8 @@ static int next_block(source *source, int lane)
 {
     size_t count, index;
 
+    if (lane >= active_lanes)
+        return 0;
     if (records_path) {
         if (lane != 0 || !read_records(source))
             return 0;
@@ -265,6 +269,14 @@ static int next_block(source *source, int lane)
             count = (size_t)block->beats * 8;
             for (index = 0; index < count; index++)
                 block_bytes[index] = formula_byte(block->formula, block->seed, (uint32_t)index);
+        } else if (letters) {
+            /* One block of letters, then four random blocks, the same on both lanes */
+            if (source->next_block >= 5)
+                return 0;
+            rng_seed(70 + (uint32_t)source->next_block);
+            count = source->next_block ? 2048 : 65536;
+            for (index = 0; index < count; index++)
+                block_bytes[index] = source->next_block ? (uint8_t)(rng() >> 24) : (uint8_t)(0x61 + rng() % 26);
         } else {
             if (source->produced >= lane_bytes)
                 return 0;
@@ -274,7 +286,13 @@ static int next_block(source *source, int lane)
         }
         source->next_block++;
         source->produced += count;
-        encode_tokens(block_bytes, count, lane);
+        encode_tokens(block_bytes, count, letters ? 0 : lane);
+
+        /* A flush tail of the given run on the first block, for the run length sweep */
+        if (inject_level >= 0 && source->next_block == 1) {
+            tokens[token_count - 1].tail[inject_level] = (int32_t)inject_length;
+            count_run(1, inject_level, inject_length);
+        }
     }
 
     source->tokens = grow(source->tokens, token_count * sizeof(token));
@@ -286,7 +304,7 @@ static int next_block(source *source, int lane)
 
 /* ==== CYCLE MODEL ==== */
 
-static int depth = 4, drain = 1, ideal, list_events;
+static int depth = 4, drain = 1, ideal, list_events, mask_drain;
 
 typedef struct {
     int32_t length;
@@ -298,6 +316,8 @@ typedef struct {
     int head, count;
     int run_active;
     int32_t run_left;
+    int32_t run_end;                /* mask drain: end of the run from the start of the assembly beat */
+    int second;                     /* mask drain: the second flush byte is left */
     int fill, buffer_valid;         /* assembly register and one-beat buffer */
     int max_count;
 } packer;
@@ -366,8 +386,67 @@ static int lane_active(const lane_state *state)
     if (state->w1_valid || state->flush_pending || state->out_valid)
         return 1;
     for (level = 0; level < LEVELS; level++)
-        if (state->packers[level].count || state->packers[level].fill || state->packers[level].buffer_valid)
+        if (state->packers[level].count || state->packers[level].fill || state->packers[level].buffer_valid ||
+            state->packers[level].run_active)
             return 1;
+    return 0;
+}
+
+/* The head record leaves with its first byte, and the drain registers hold the run or the second flush byte. A run
+   fills the assembly to its end in one cycle and closes the beat when the buffer is free or taken in that cycle.
+   Returns the pop. */
+static int step_mask_drain(lane_state *state, packer *packer, int level, int taken)
+{
+    record *head = &packer->queue[packer->head];
+    int leaving = taken == level, pop = 0;
+
+    if (packer->run_active && !packer->second) {
+        int free = !packer->buffer_valid || leaving;
+        int32_t stop = packer->run_end >= 8 ? 8 : packer->run_end;
+
+        if (stop == 8 && free) {
+            packer->fill = 0;
+            packer->buffer_valid = 1;
+            packer->run_end -= 8;
+            packer->run_active = packer->run_end > 0;
+        } else {
+            if (stop == 8 && packer->fill == 7)
+                state->backpressure[level]++;
+            packer->fill = stop == 8 ? 7 : stop;
+            packer->run_active = stop == 8;
+            if (leaving)
+                packer->buffer_valid = 0;
+        }
+        return 0;
+    }
+
+    if (packer->run_active || packer->count > 0) {
+        int last = packer->run_active;
+        int ready = !packer->buffer_valid || (!last && packer->fill != 7);
+
+        if (ready) {
+            int close = last || packer->fill == 7;
+
+            packer->fill = close ? 0 : packer->fill + 1;
+            if (close)
+                packer->buffer_valid = 1;
+            else if (leaving)
+                packer->buffer_valid = 0;
+            if (last) {
+                packer->run_active = 0;
+                packer->second = 0;
+            } else {
+                pop = 1;
+                packer->second = head->last;
+                packer->run_active = head->last || head->length > 0;
+                packer->run_end = head->length + packer->fill;
+            }
+            return pop;
+        }
+        state->backpressure[level]++;
+    }
+    if (leaving)
+        packer->buffer_valid = 0;
     return 0;
 }
 
@@ -397,6 +476,12 @@ static void step_lane(lane_state *state, int lane, long cycle, int out_ready)
         record *head = &packer->queue[packer->head];
         int head_valid = packer->count > 0, record_end = 0, closing = 0, byte_ready;
         int written = 0, pop = 0, pushes = 0, count_next, room;
+
+        if (mask_drain) {
+            pop = step_mask_drain(state, packer, level, taken);
+            ready_bits |= pop << level;
+            goto queue_room;
+        }
 
         /* DRAIN */
         if (head_valid) {
@@ -430,6 +515,7 @@ static void step_lane(lane_state *state, int lane, long cycle, int out_ready)
         }
 
         /* QUEUE ROOM */
+    queue_room:
         if (state->advance) {
             if (state->w1_valid && state->w1.record[level] >= 0)
                 pushes++;
@@ -449,7 +535,7 @@ static void step_lane(lane_state *state, int lane, long cycle, int out_ready)
         }
 
         /* STAGING */
-        if (!ideal) {
+        if (!ideal && !mask_drain) {
             if (written) {
                 int close = closing || packer->fill + written >= 8;
 
@@ -466,7 +552,7 @@ static void step_lane(lane_state *state, int lane, long cycle, int out_ready)
         }
 
         /* RUN STATE AND QUEUE */
-        if (written) {
+        if (written && !mask_drain) {
             if (!packer->run_active)
                 packer->run_left = head->length;
             else
@@ -592,6 +678,7 @@ static void report(void)
 {
     unsigned long long bytes = 0, stall_cycles = 0, events = 0;
     int lane, level, kind, bin;
+    char drain_name[8];
 
     for (lane = 0; lane < LANES; lane++) {
         lane_state *state = &lanes[lane];
@@ -631,16 +718,17 @@ static void report(void)
         printf("\n");
     }
 
-    printf("QUEUE stream=%s depth=%d drain=%d staging=%s bytes=%llu stall_cycles=%llu events=%llu per_mb=%.3f\n",
-           stream_name, depth, drain, ideal ? "ideal" : "rtl", bytes, stall_cycles, events,
+    snprintf(drain_name, sizeof drain_name, mask_drain ? "mask" : "%d", drain);
+    printf("QUEUE stream=%s depth=%d drain=%s staging=%s bytes=%llu stall_cycles=%llu events=%llu per_mb=%.3f\n",
+           stream_name, depth, drain_name, ideal ? "ideal" : "rtl", bytes, stall_cycles, events,
            bytes ? stall_cycles / (bytes / 1e6) : 0.0);
 }
 
 static void usage(void)
 {
     fprintf(stderr,
-            "usage: qmodel [-s workload|text|random] [-d depth] [-n drain] [-b lane_bytes] [-k block_size]\n"
-            "              [-r record_file] [-t trace_file] [-i] [-e]\n");
+            "usage: qmodel [-s workload|text|random|letters] [-d depth] [-n drain] [-m] [-l lanes] [-b lane_bytes]\n"
+            "              [-k block_size] [-j level:length] [-r record_file] [-t trace_file] [-i] [-e]\n");
     exit(2);
 }
 
@@ -658,8 +746,15 @@ int main(int argc, char **argv)
 {
     int option;
 
-    while ((option = getopt(argc, argv, "s:d:n:b:k:r:t:ie")) != -1) {
+    while ((option = getopt(argc, argv, "s:d:n:ml:b:k:j:r:t:ie")) != -1) {
         switch (option) {
+        case 'm': mask_drain = 1; break;
+        case 'l': active_lanes = (int)number(optarg, 1, LANES); break;
+        case 'j':
+            if (sscanf(optarg, "%d:%u", &inject_level, &inject_length) != 2 || inject_level < 0 ||
+                inject_level >= LEVELS || inject_length > 0xFFF0)
+                fail("bad run", optarg);
+            break;
         case 's': stream_name = optarg; break;
         case 'd': depth = (int)number(optarg, 1, QUEUE_MAX - 2); break;
         case 'n': drain = (int)number(optarg, 1, 8); break;
@@ -684,6 +779,8 @@ int main(int argc, char **argv)
             draw_patterns(10, 11);
         else if (!strcmp(stream_name, "text"))
             draw_patterns((int)(lane_bytes / MEAN_BLOCK), 12345);
+        else if (!strcmp(stream_name, "letters"))
+            letters = 1;
         else if (strcmp(stream_name, "random"))
             fail("unknown stream", stream_name);
     }

@@ -51,7 +51,7 @@ model() {
     /^QUEUE / {
       lines++
       line = $0
-      if (NF != 9 || $2 !~ /^stream=[a-z]+$/ || $3 !~ /^depth=[0-9]+$/ || $4 !~ /^drain=[0-9]+$/ ||
+      if (NF != 9 || $2 !~ /^stream=[a-z]+$/ || $3 !~ /^depth=[0-9]+$/ || $4 !~ /^drain=([0-9]+|mask)$/ ||
           $5 !~ /^staging=(rtl|ideal)$/ || $6 !~ /^bytes=[1-9][0-9]*$/ || $7 !~ /^stall_cycles=[0-9]+$/ ||
           $8 !~ /^events=[0-9]+$/ || $9 !~ /^per_mb=[0-9]+\.[0-9]+$/)
         bad = 1
@@ -68,14 +68,14 @@ field() {
 }
 
 # SELF-TEST
-# At DEPTH 4 the model must reproduce the RTL's one stall on the workload, lane 0 level 1 at cycles 3,464 to 3,466.
-# Any other count or place fails, so that a model that never stalls cannot pass the main check.
+# At DEPTH 6 the model must reproduce the RTL's one stall on the letter stream of one lane, level 1 at cycles
+# 65,628 to 65,678. Any other count or place fails, so that a model that never stalls cannot pass the main check.
 if [ $selftest = 1 ]; then
-  expected="STALL lane=0 levels=1 first=3464 last=3466 cycles=3"
-  if model selftest_d4 -s workload -d 4 -e; then
-    grep '^STALL ' $work/selftest_d4.txt
-    if [ "$(grep '^STALL ' $work/selftest_d4.txt)" = "$expected" ] &&
-       [ "$(field selftest_d4 stall_cycles)" = 3 ] && [ "$(field selftest_d4 events)" = 1 ]; then
+  expected="STALL lane=0 levels=1 first=65628 last=65678 cycles=51"
+  if model selftest_d6 -s letters -l 1 -d 6 -m -e; then
+    grep '^STALL ' $work/selftest_d6.txt
+    if [ "$(grep '^STALL ' $work/selftest_d6.txt)" = "$expected" ] &&
+       [ "$(field selftest_d6 stall_cycles)" = 51 ] && [ "$(field selftest_d6 events)" = 1 ]; then
       echo "SELFTEST PASSED"
       passed=1
     else
@@ -100,16 +100,20 @@ depths=$(echo 4 6 $rtl_depth | tr ' ' '\n' | sort -nu | tr '\n' ' ')
 
 # STREAMS
 # The random stream is 24,000,000 bytes a lane in 2,048-byte blocks. The text-like stream draws workload blocks
-# (256 to 4,096 bytes) to about the same size. Two runs go side by side.
+# (256 to 4,096 bytes) to about the same size. The letter stream is a block of 65,536 lowercase letters and four
+# random blocks of 2,048 bytes, on lane 0 alone and then on both lanes. Two runs go side by side.
 lane_bytes=24000000
 runs=""
 for depth in $depths; do
-  runs="$runs workload_d$depth:-s:workload:-d:$depth"
+  runs="$runs workload_d$depth:-s:workload:-d:$depth:-m"
 done
 for stream in random text; do
   for depth in $depths; do
-    runs="$runs ${stream}_d$depth:-s:$stream:-d:$depth:-b:$lane_bytes"
+    runs="$runs ${stream}_d$depth:-s:$stream:-d:$depth:-b:$lane_bytes:-m"
   done
+done
+for lanes in 1 2; do
+  runs="$runs letters_l${lanes}_d$rtl_depth:-s:letters:-l:$lanes:-d:$rtl_depth:-m"
 done
 
 set -- $runs
@@ -142,20 +146,45 @@ else
   fail "workload at DEPTH $rtl_depth: ${stalls:-unknown} stall cycles"
 fi
 
+# LETTERS
+echo "letters at DEPTH $rtl_depth: $(field letters_l1_d$rtl_depth stall_cycles) stall cycles on lane 0 alone," \
+  "$(field letters_l2_d$rtl_depth stall_cycles) on both lanes together"
+
 # WORST CASE
 worst_depths=$(echo 4 $rtl_depth | tr ' ' '\n' | sort -nu)
 for depth in $worst_depths; do
-  python3 tests/queue_model/worst_case.py $work/qmodel $work --depth $depth > $work/worst_d$depth.log 2>&1 &
+  python3 tests/queue_model/worst_case.py $work/qmodel $work --depth $depth --mask > $work/worst_d$depth.log 2>&1 &
 done
 wait
 for depth in $worst_depths; do
-  if [ "$(grep -cE '^WORST depth=[0-9]+ drain=1 staging=(ideal|rtl) release_min=([0-9]+|none) tail_min=([0-9]+|none)$' \
+  if [ "$(grep -cE '^WORST depth=[0-9]+ drain=mask staging=(ideal|rtl) release_min=([0-9]+|none) tail_min=([0-9]+|none)$' \
       $work/worst_d$depth.log)" = 2 ]; then
     cat $work/worst_d$depth.log
     passed=$((passed + 1))
   else
     cat $work/worst_d$depth.log
     fail "worst case at DEPTH $depth"
+  fi
+done
+
+# LONG RUNS
+# A flush tail of the given length on level 3 of the first random block, on lane 0 alone and on both lanes. A run
+# leaves at one beat a cycle at best, so the records behind it wait, and the lane stalls once they fill the queue.
+for lanes in 1 2; do
+  bound_ok=1
+  line="BOUND lanes=$lanes depth=$rtl_depth"
+  for length in 128 192 256 320 384 512 1024 2048 4096 8185; do
+    if ! model bound_l${lanes}_$length -s random -b 20480 -l $lanes -d $rtl_depth -m -j 3:$length > /dev/null; then
+      bound_ok=0
+      break
+    fi
+    line="$line $length:$(field bound_l${lanes}_$length stall_cycles)"
+  done
+  if [ $bound_ok = 1 ]; then
+    echo "$line"
+    passed=$((passed + 1))
+  else
+    fail "long runs on $lanes lanes"
   fi
 done
 

@@ -13,9 +13,11 @@ parser.add_argument("qmodel")
 parser.add_argument("work")
 parser.add_argument("--depth", type=int, required=True)
 parser.add_argument("--drain", type=int, default=1)
+parser.add_argument("--mask", action="store_true", help="the mask drain of the RTL instead of --drain")
 parser.add_argument("--longest", type=int, default=80)
 arguments = parser.parse_args()
-records_path = os.path.join(arguments.work, f"worst_d{arguments.depth}_n{arguments.drain}.txt")
+drain_name = "mask" if arguments.mask else str(arguments.drain)
+records_path = os.path.join(arguments.work, f"worst_d{arguments.depth}_{drain_name}.txt")
 
 
 def token(record=-1, last=0, tail=-1):
@@ -57,7 +59,8 @@ def schedule(kind, length, alignment, delay):
 def stalls(lines, ideal):
     with open(records_path, "w") as records:
         records.writelines(lines)
-    command = [arguments.qmodel, "-r", records_path, "-d", str(arguments.depth), "-n", str(arguments.drain)]
+    command = [arguments.qmodel, "-r", records_path, "-d", str(arguments.depth)]
+    command += ["-m"] if arguments.mask else ["-n", str(arguments.drain)]
     if ideal:
         command.append("-i")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -80,5 +83,5 @@ def shortest(kind, ideal):
 for ideal in (True, False):
     release = shortest("release", ideal)
     tail = shortest("tail", ideal)
-    print(f"WORST depth={arguments.depth} drain={arguments.drain} staging={'ideal' if ideal else 'rtl'} "
+    print(f"WORST depth={arguments.depth} drain={drain_name} staging={'ideal' if ideal else 'rtl'} "
           f"release_min={release} tail_min={tail}")

@@ -285,6 +285,10 @@ module ace_lane (
     logic [7:0] byte_data;
     logic       byte_last;
     logic       byte_ready;
+    logic       run_valid;
+    logic [3:0] run_stop;
+    logic       run_close;
+    logic [2:0] fill;
 
     ace_packer u_packer (
       .clk           (lane_clk),
@@ -302,6 +306,10 @@ module ace_lane (
       .byte_data     (byte_data),
       .byte_last     (byte_last),
       .byte_ready    (byte_ready),
+      .run_valid     (run_valid),
+      .run_stop      (run_stop),
+      .run_close     (run_close),
+      .fill          (fill),
       .stall_request (packer_stall[level]),
       .busy          (packer_busy[level])
     );
@@ -313,6 +321,10 @@ module ace_lane (
       .byte_data  (byte_data),
       .byte_last  (byte_last),
       .byte_ready (byte_ready),
+      .run_valid  (run_valid),
+      .run_stop   (run_stop),
+      .run_close  (run_close),
+      .fill       (fill),
       .beat_valid (beat_valid[level]),
       .beat_data  (beat_data[level]),
       .beat_count (beat_count[level]),

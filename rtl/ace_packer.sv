@@ -17,6 +17,10 @@ module ace_packer (
   output logic [7:0] byte_data,
   output logic       byte_last,
   input  logic       byte_ready,
+  output logic       run_valid,
+  output logic [3:0] run_stop,       // lane where the run ends, 8 beyond the beat
+  input  logic       run_close,
+  input  logic [2:0] fill,
 
   output logic       stall_request,
   output logic       busy
@@ -217,15 +221,17 @@ module ace_packer (
   end
 
   // DRAIN
-  // The head record leaves one byte a cycle, its first byte and then the run.
+  // The head record leaves the queue with its first byte. The drain registers
+  // then hold its run, or the second flush byte of a closing record.
   logic        run_active_q;
-  logic [15:0] run_left_q;
+  logic        second_q;
+  logic        ones_q;
+  logic [15:0] run_end_q;     // run end, counted from the first lane of the assembly beat
   logic [7:0]  head_first;
   logic        head_ones;
   logic [15:0] head_length;
   logic        head_last;
-  logic [7:0]  head_second;   // second flush byte of a closing record
-  logic        record_end;
+  logic        run_done;
   logic        emit;
   logic        pop;
 
@@ -233,39 +239,43 @@ module ace_packer (
   assign head_ones   = entry_ones_q[head_q];
   assign head_length = entry_length_q[head_q];
   assign head_last   = entry_last_q[head_q];
-  assign head_second = head_length[7:0];
 
   always_comb begin
     if (~run_active_q) begin
-      byte_data  = head_first;
-      record_end = ~head_last & (head_length == 16'd0);
-    end else if (head_last) begin
-      byte_data  = head_second;
-      record_end = 1'b1;
+      byte_data = head_first;
+    end else if (second_q) begin
+      byte_data = run_end_q[7:0];
     end else begin
-      byte_data  = {8{head_ones}};
-      record_end = run_left_q == 16'd1;
+      byte_data = {8{ones_q}};
     end
   end
 
-  assign byte_valid = count_q != 3'd0;
-  assign byte_last  = head_last & record_end;
+  assign byte_valid = run_active_q ? second_q : (count_q != 3'd0);
+  assign byte_last  = run_active_q & second_q;
+  assign run_valid  = run_active_q & ~second_q;
+  assign run_stop   = (run_end_q[15:3] != 13'd0) ? 4'd8 : {1'b0, run_end_q[2:0]};
+  assign run_done   = (run_end_q[15:3] == 13'd0) | ((run_end_q == 16'd8) & run_close);
   assign emit       = byte_valid & byte_ready;
-  assign pop        = emit & record_end;
+  assign pop        = emit & ~run_active_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       run_active_q <= 1'b0;
-    end else if (emit) begin
-      run_active_q <= ~record_end;
+    end else if (pop) begin
+      run_active_q <= head_last | (head_length != 16'd0);
+    end else if (emit | (run_valid & run_done)) begin
+      run_active_q <= 1'b0;
     end
   end
 
+  // The first byte moves the fill on by one, and wraps when it closes the beat.
   always_ff @(posedge clk) begin
-    if (emit & ~run_active_q) begin
-      run_left_q <= head_length;
-    end else if (emit) begin
-      run_left_q <= run_left_q - 16'd1;
+    if (pop) begin
+      second_q  <= head_last;
+      ones_q    <= head_ones;
+      run_end_q <= head_last ? head_length : head_length + {13'd0, fill + 3'd1};
+    end else if (run_valid & run_close) begin
+      run_end_q <= {run_end_q[15:3] - 13'd1, run_end_q[2:0]};
     end
   end
 
@@ -292,7 +302,7 @@ module ace_packer (
   // pushes of that cycle: two records if a flush will sit in W2, else one.
   assign room_needed   = (advance ? flush : flush_q) ? 3'd2 : 3'd1;
   assign stall_request = ({1'b0, count_next} + {1'b0, room_needed}) > 4'(DEPTH);
-  assign busy          = byte_valid | flush_q;
+  assign busy          = (count_q != 3'd0) | run_active_q | flush_q;
 
   // CHECKS
   // A flush in W2 meets only the next block's first byte in W1, which never

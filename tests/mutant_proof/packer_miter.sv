@@ -11,7 +11,9 @@ module packer_miter (
   input logic [2:0] shift,
   input logic [4:0] bits,
   input logic [8:0] low,
-  input logic       byte_ready
+  input logic       byte_ready,
+  input logic       run_close,
+  input logic [2:0] fill
 );
 
   localparam int DEPTH = `PACKER_DEPTH;
@@ -20,11 +22,15 @@ module packer_miter (
   logic       original_byte_valid;
   logic [7:0] original_byte_data;
   logic       original_byte_last;
+  logic       original_run_valid;
+  logic [3:0] original_run_stop;
   logic       original_stall_request;
   logic       original_busy;
   logic       mutant_byte_valid;
   logic [7:0] mutant_byte_data;
   logic       mutant_byte_last;
+  logic       mutant_run_valid;
+  logic [3:0] mutant_run_stop;
   logic       mutant_stall_request;
   logic       mutant_busy;
 
@@ -44,6 +50,10 @@ module packer_miter (
     .byte_data     (original_byte_data),
     .byte_last     (original_byte_last),
     .byte_ready    (byte_ready),
+    .run_valid     (original_run_valid),
+    .run_stop      (original_run_stop),
+    .run_close     (run_close),
+    .fill          (fill),
     .stall_request (original_stall_request),
     .busy          (original_busy)
   );
@@ -64,6 +74,10 @@ module packer_miter (
     .byte_data     (mutant_byte_data),
     .byte_last     (mutant_byte_last),
     .byte_ready    (byte_ready),
+    .run_valid     (mutant_run_valid),
+    .run_stop      (mutant_run_stop),
+    .run_close     (run_close),
+    .fill          (fill),
     .stall_request (mutant_stall_request),
     .busy          (mutant_busy)
   );
@@ -82,9 +96,11 @@ module packer_miter (
       original.tail_length_q   == mutant.tail_length_q   && original.end_first_q     == mutant.end_first_q     &&
       original.end_second_q    == mutant.end_second_q    && original.head_q          == mutant.head_q          &&
       original.tail_q          == mutant.tail_q          && original.count_q         == mutant.count_q         &&
-      original.run_active_q    == mutant.run_active_q    && original.run_left_q      == mutant.run_left_q;
+      original.run_active_q    == mutant.run_active_q    && original.run_end_q       == mutant.run_end_q       &&
+      original.second_q        == mutant.second_q        && (original.second_q || original.ones_q == mutant.ones_q);
 
   // The ones bit of an entry that holds a closing record is free, because the drain sends its length field instead.
+  // It moves into the drain with the record, where it stays free while second_q is set.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       entries_related[entry] =
@@ -107,7 +123,7 @@ module packer_miter (
   always_comb begin
     if (first) begin
       assume (rst);
-      assume (registers_equal && &entries_equal);
+      assume (registers_equal && original.ones_q == mutant.ones_q && &entries_equal);
     end
   end
 
@@ -129,6 +145,8 @@ module packer_miter (
     byte_valid_equal: assert (original_byte_valid == mutant_byte_valid);
     byte_data_equal: assert (original_byte_data == mutant_byte_data);
     byte_last_equal: assert (original_byte_last == mutant_byte_last);
+    run_valid_equal: assert (original_run_valid == mutant_run_valid);
+    run_stop_equal: assert (original_run_stop == mutant_run_stop);
     stall_request_equal: assert (original_stall_request == mutant_stall_request);
     busy_equal: assert (original_busy == mutant_busy);
   end

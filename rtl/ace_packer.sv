@@ -307,6 +307,7 @@ module ace_packer (
   // CHECKS
   // A flush in W2 meets only the next block's first byte in W1, which never
   // releases, and a carry out of the partial byte always finds a full cache.
+  // A run in the drain always ends above the fill level of the staging beat.
   // The flops can start at any value and rst reaches the lane a few edges
   // after rst_n, so nothing is checked before the first rst.
 `ifndef SYNTHESIS
@@ -323,6 +324,7 @@ module ace_packer (
       assert (~advance | ~(flush_q & release_valid));
       assert (~advance | ~carry_release | cache_valid_q);
       assert (count_next <= 3'(DEPTH));
+      assert (~run_valid | (run_stop > {1'b0, fill}));
     end
   end
 `endif

@@ -182,8 +182,8 @@ random-init:
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/random_init/run.sh --selftest 2>&1 | tee $(LOGS)/random_init_selftest.log
 
 # CI
-# The sign-off bench with mutants and coverage, the model test, the flow through global placement, the placed checks
-# and the pin slots' self-test.
+# The sign-off bench with mutants and coverage, the model test, the lane benches (config reset among them), the flow
+# through global placement, the placed checks and the pin slots' self-test.
 # The two levels run side by side, ace on CPUs 0-6 and ace2 on CPUs 7-14.
 ci:
 	$(MAKE) -j2 ci-ace ci-ace2
@@ -191,6 +191,7 @@ ci:
 ci-ace:
 	$(MAKE) THREADS=7 CPUS=0-6 ci-level
 	$(MAKE) -C model test
+	taskset -c 0-6 $(MAKE) lanes
 
 ci-ace2:
 	$(MAKE) DESIGN=ace2 THREADS=8 CPUS=7-14 ci-level coded-rate queue-records queue-model mutant-proof

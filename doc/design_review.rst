@@ -88,9 +88,11 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
        counted.
      - minor
      - The feed issues a byteless end-of-block token. An empty block gives the flush of the initial state on all
-       eight substreams and is counted.
-     - ``+test=empty_long``
-     - pass
+       eight substreams and is counted. A TKEEP = 0 TLAST beat queued behind a block's last byte closes the block on
+       that byte and leaves the FIFO with it, so it costs no cycle.
+     - ``+test=empty_long``, ``tests/coded_rate`` (``tlast_empty``, ``tlast_empty_short``, ``tlast_empty_sparse``,
+       ``tlast_absorbed``, ``tlast_empty_lanes2``)
+     - pass (run r32)
    * - 10
      - With ``LANES`` = 1, a beat with TDEST = 1 had no outcome.
      - minor
@@ -129,10 +131,13 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - Each release of pending 0xFF bytes stalled the lane for the run length. On random data these stalls exceed
        the 0.01% throughput margin.
      - serious
-     - A release queue of {byte, run byte, run length} records per coder drains one byte per cycle. The lane stalls
-       only when a queue could overflow.
-     - ``+test=workload``
-     - pass. 901 MB/s with one lane.
+     - A release queue of six {byte, run byte, run length} records per coder. The drain sends a record's first
+       byte and then fills the assembly beat with its run, up to eight bytes per cycle. The lane stalls only when a
+       queue could overflow.
+     - ``+test=workload``, ``tests/coded_rate`` (``letters_then_random``)
+     - pass on the workload (901 MB/s with one lane). A waiting run of over 256 bytes (one lane) or 112 bytes (two
+       lanes) still stalls the lane: ``letters_then_random`` loses 57 cycles on ``ace`` and 149 on each lane of
+       ``ace2`` (run r32), a listed miss.
    * - d
      - A block's first beat is accepted while the lane is stalled, then CTRL is changed. The order was sampled when
        the byte reached the feed, so the accepted block took the new order.

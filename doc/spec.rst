@@ -295,43 +295,54 @@ happen only on an advancing edge.
 Release queues
 ~~~~~~~~~~~~~~
 
-A release of a pending run does not stall the lane. Each packer puts its release records into a queue of six
-records, and the drain writes one byte per cycle into the substream's assembly register while coding goes on. A
-record is a first byte and a run of 0xFF or 0x00 bytes. A flush pushes two records at once, the tail record (the
-cached byte and its pending run) and the closing record with the two flush bytes. A coder completes at most one byte
-per cycle (at most 5 bits per decision), so on average the drain outruns the coder, and a queue fills only while a
-long run drains and more records arrive behind it.
+A release of a pending run does not stall the lane by itself. Each packer puts its release records into a queue of six
+records. A record is a first byte and a run of 0xFF or 0x00 bytes. A flush pushes two records at once, the tail record
+(the cached byte and its pending run) and the closing record with the two flush bytes.
 
-The lane stalls when the queue could overflow on the next edge, with room kept for two records while a flush is on
-its way. Stalls were counted with the cycle model of the release queues, drains, staging and lane merge in
-``tests/queue_model`` (run r21). With four records it reproduces the RTL of run r20 cycle for cycle on the workload,
-three stall cycles included. With six it was not compared cycle by cycle, but the RTL then codes a byte in every cycle
-of both lanes' windows on the workload, as the model says.
+The drain takes the head record off the queue when its first byte enters the substream's assembly register. Its run
+then waits in the drain registers and fills the rest of the assembly beat in one cycle, as a mask of byte lanes, so a
+run leaves at up to eight bytes per cycle. A run also closes its beat in the cycle in which the lane merge takes the
+buffered one, so one substream can send a beat in every cycle. Single bytes wait for an empty beat buffer, which
+keeps the merge's handshake off the queue pop and the stall request. A coder completes at most one byte per cycle (at
+most 5 bits per decision), so the queue fills only while a long run drains and more records arrive behind it.
+
+The lane stalls when the queue could overflow on the next edge, with room kept for two records while a flush is on its
+way. Stalls were counted with the cycle model of the release queues, drains, staging and lane merge in
+``tests/queue_model``, which reproduces the RTL's one stall on the letter stream of one lane cycle for cycle (51
+cycles, from cycle 65,628 to 65,678, run r32).
 
 .. list-table::
    :header-rows: 1
 
-   * - Stream, both lanes
-     - Stall cycles, six records
-     - Stall cycles, four records
-   * - bench workload, 42,512 bytes
-     - 0
-     - 3 (one event)
-   * - uniformly random bytes in 2,048-byte blocks, 48 MB
+   * - Stream
+     - Stall cycles, run drained by mask
+     - Stall cycles, one byte per cycle
+   * - bench workload, 42,512 bytes, both lanes
      - 0
      - 0
-   * - text-like blocks of 256 to 4,096 bytes, 48 MB
+   * - uniformly random bytes in 2,048-byte blocks, 48 MB, both lanes
      - 0
-     - 1,228
+     - 0
+   * - text-like blocks of 256 to 4,096 bytes, 48 MB, both lanes
+     - 0
+     - 0
+   * - 65,536 lowercase letters, then four blocks of 2,048 random bytes, one lane
+     - 51
+     - 321
+   * - the same on both lanes at once
+     - 288 (both lanes)
+     - 644 (both lanes)
 
 Long runs come almost only from flush tail records at levels 1 and 2 of text-like blocks, where the bits at those
 levels are always 1 and 0xFF bytes pile up over the whole block (19 bytes at most on the workload, 22 on the
-text-like stream). On the random stream no record carries a run longer than 3 bytes. With six records a stall needs
-a release record with a run of at least 8 bytes, or a flush tail of at least 7, followed by records at the fastest
-rate the coder allows (5 bits on every decision), when staging takes a byte in every cycle. At a block end, when all
-eight substreams close their last beats together and the lane merge holds a drain back, a stall can in principle
-follow a shorter tail, but only behind consecutive 5-bit decisions, which none of the streams above contains (the
-largest shift seen was 3 bits).
+text-like stream, about 360 for 65,536 letters). On the random stream no record carries a run longer than 3 bytes.
+With one run of n bytes on one level and random data behind it, one lane does not stall up to n = 256 and stalls
+about (n - 280) / 8 cycles beyond (990 cycles for 8,185 bytes). With such runs on both lanes at once each gets half
+of the output, and the lanes stall from n = 128 (about 2,000 cycles each for 8,185 bytes). The output carries eight
+bytes per cycle for the whole block, so no queue of practical depth removes these stalls: the letter stream would need
+about 14 records on one lane and 32 on two. The ACE encoder interface, section Throughput, states the run length
+under which the rate holds.
+
 
 Staging and lane merge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -353,9 +364,12 @@ carries a block's first kept byte, or the block's byteless TLAST beat, and the b
 skid buffer and the FIFO.
 
 The feed picks one kept byte per cycle across beats and blocks, in byte order within a beat. It counts the bytes of
-the block, computes the context, and marks the first and last token of each block. A TKEEP = 0 beat with TLAST gives
-a byteless end-of-block token, which reaches the coders and makes them flush. A TKEEP = 0 beat without TLAST is
-dropped.
+the block, computes the context, and marks the first and last token of each block. When the beat behind the head in
+the FIFO has TKEEP = 0 and TLAST, the head's last byte closes the block and both beats leave the FIFO together, so
+that beat costs no cycle. This also absorbs such a beat behind a block closed at its 65,536th byte. A TKEEP = 0 TLAST
+beat that reaches the head alone (an empty block, or a beat that arrived after the block's last byte was picked)
+gives a byteless end-of-block token, which reaches the coders and makes them flush. A TKEEP = 0 beat without TLAST
+is dropped.
 
 The feed closes a block at its 65,536th byte. The rules for a following empty TLAST beat and for a 65,537th byte are
 given in the ACE encoder interface, section Long blocks. A block that the split starts keeps the order of the block

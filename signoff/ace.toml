@@ -41,6 +41,14 @@ files = ["tb/ace_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+verilator+rand+reset+2 +verilator+seed+1 +test=ctrl_order", "+verilator+rand+reset+2 +verilator+seed+2 +test=ctrl_order"]
 
+# The rate bench holds the input busy on blocks of one shape, checks every coded byte and fails on a cycle lost at
+# the port, so a TKEEP = 0 TLAST beat that costs a cycle is caught.
+[[extra_bench]]
+top = "ace_rate_tb"
+files = ["tests/coded_rate/ace_rate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=tlast_empty_uniform +max_lost=0"]
+
 [[rebuilt]]
 committed = "views/ace.lef"
 built = "build/ace/views/ace.lef"

@@ -1126,6 +1126,14 @@ static void case_tlast_empty(void)
     }
     case_close();
 
+    /* three full beats and the TKEEP = 0 beat in every block, so that the beat before it is not a block's first */
+    case_open("tlast_empty_uniform");
+    for (lane = 0; lane < 2; lane++) {
+        rng_seed(155);
+        add_random_blocks(lane, 150, 3, 3, 1);
+    }
+    case_close();
+
     /* 65,536 bytes closed by the split, then the TLAST beat that the lane absorbs */
     case_open("tlast_absorbed");
     memset(data, 0, sizeof data);

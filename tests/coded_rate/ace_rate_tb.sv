@@ -336,6 +336,66 @@ module ace_rate_tb;
     s_axis_tvalid = 1;
   endfunction
 
+  // PORT RATE
+  // Once the port has held off a beat, the lane FIFOs stay full and every accept waits for a pop, so a beat is
+  // taken a fixed number of cycles after the lane finished the beat a fixed number of places ahead of it. When
+  // every block has one shape, the cycles between the first beats of two blocks are then the bytes of the blocks
+  // between them, plus the cycles the lane lost.
+  bit held_off;
+  longint block_start [2][$];
+  bit block_paced [2][$];
+  longint block_bytes [2][$];
+  string block_shape [2][$];
+  string open_shape [2];
+  longint open_bytes [2];
+
+  function automatic void note_beat(input int lane, input beat_t beat);
+    if (open_shape[lane] == "") begin
+      block_start[lane].push_back(cycle);
+      block_paced[lane].push_back(held_off);
+    end
+    open_shape[lane] = {open_shape[lane], $sformatf("%0d ", $countones(beat.keep))};
+    open_bytes[lane] += $countones(beat.keep);
+    if (beat.last) begin
+      block_shape[lane].push_back(open_shape[lane]);
+      block_bytes[lane].push_back(open_bytes[lane]);
+      open_shape[lane] = "";
+      open_bytes[lane] = 0;
+    end
+  endfunction
+
+  // The window starts one block after the first paced one and ends at the first beat of the last block.
+  task automatic check_lost(input int max_lost);
+    for (int lane = 0; lane < lanes; lane++) begin
+      int first;
+      int final_block;
+      longint bytes;
+      longint lost;
+      first = -1;
+      for (int index = 0; index < block_paced[lane].size(); index++)
+        if (first < 0 && block_paced[lane][index])
+          first = index + 1;
+      final_block = block_start[lane].size() - 1;
+      if (first < 0 || final_block - first < 4) begin
+        fail($sformatf("lane %0d: too few blocks after the port held off a beat to count lost cycles", lane));
+        continue;
+      end
+      for (int index = 1; index < block_shape[lane].size(); index++)
+        if (block_shape[lane][index] != block_shape[lane][0])
+          fail($sformatf("lane %0d: block %0d has beats of %s bytes, block 0 of %s, and lost cycles need one shape",
+                         lane, index, block_shape[lane][index], block_shape[lane][0]));
+      bytes = 0;
+      for (int index = first; index < final_block; index++)
+        bytes += block_bytes[lane][index];
+      lost = block_start[lane][final_block] - block_start[lane][first] - bytes;
+      $display("LOST lane %0d %0d cycles in blocks %0d to %0d, %0d bytes", lane, lost, first, final_block - 1, bytes);
+      if (lost < 0)
+        fail($sformatf("lane %0d: %0d lost cycles, the port count is broken", lane, lost));
+      if (lost > max_lost)
+        fail($sformatf("lane %0d: %0d cycles lost at the port, at most %0d allowed", lane, lost, max_lost));
+    end
+  endtask
+
   // A gap of one idle cycle after every gap_every beats is only for the self-test of the rate check.
   task automatic send_all(input int gap_every);
     beat_t beat;
@@ -345,8 +405,11 @@ module ace_rate_tb;
     present();
     while (s_axis_tvalid) begin
       @(posedge clk);
+      if (!s_axis_tready)
+        held_off = 1;
       if (s_axis_tready) begin
         beat = beats[source_lane].pop_front();
+        note_beat(source_lane, beat);
         sent++;
         if (beat.keep != 0) begin
           if (accepted_bytes[source_lane] == 0)
@@ -412,7 +475,11 @@ module ace_rate_tb;
     string case_name;
     logic [31:0] data;
     int gap_every;
+    int max_lost;
     failed = 0;
+    held_off = 0;
+    open_shape = '{"", ""};
+    open_bytes = '{0, 0};
     output_beats = 0;
     last_output = 0;
     source_lane = 0;
@@ -446,8 +513,12 @@ module ace_rate_tb;
       beat_bytes = 8;
     if (!$value$plusargs("gap_every=%d", gap_every))
       gap_every = 0;
+    if (!$value$plusargs("max_lost=%d", max_lost))
+      max_lost = -1;
     if (!(beat_bytes inside {[1:8]}))
       fail($sformatf("beat_bytes %0d is not 1 to 8", beat_bytes));
+    if (max_lost >= 0 && gap_every > 0)
+      fail("+max_lost needs the port held busy, so no +gap_every");
     repeat (10) @(posedge clk);
     @(negedge clk);
     rst_n = 1;
@@ -472,11 +543,15 @@ module ace_rate_tb;
         fail("output stopped with beats outstanding");
     end
     repeat (20) @(posedge clk);
+    if (max_lost >= 0)
+      check_lost(max_lost);
     for (int lane = 0; lane < lanes; lane++)
       $display("INPUT lane %0d first %0d last %0d bytes %0d", lane, accept_first[lane], accept_last[lane],
                accepted_bytes[lane]);
-    $display("%0d output beats match the model", output_beats);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("%0d output beats match the model", output_beats);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

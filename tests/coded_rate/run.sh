@@ -33,7 +33,7 @@ fi
 # Build without optimization. The bench's timed tasks land in one 4 MB file
 # that takes minutes at -O1 and under a minute at -O0, and the run is short.
 rm -rf $build/obj
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DACE_LANES=2 \
+if ! verilator --binary --timing --timescale 1ns/1ps -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -DACE_LANES=2 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module ace_tb -Mdir $build/obj \
     $rtl tb/macros/*.v $build/icg_cell.v tb/ace_tb.sv tests/coded_rate/ace_coded_probe.sv > $build/build.log 2>&1; then
@@ -116,14 +116,15 @@ measure() {
 # the coders. A lost cycle is one of the window without a coded byte.
 build_rate_bench() {
   local level=$1
+  local feed=${2:-rtl/ace_feed.sv}
   local defines=
   if [ $level = ace2 ]; then
     defines=-DACE_LANES=2
   fi
   rm -rf $build/$level
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $defines --top-module ace_rate_tb \
-    -Mdir $build/$level $rtl tb/macros/*.v $build/icg_cell.v tests/coded_rate/ace_rate_tb.sv \
-    tests/coded_rate/ace_coded_probe.sv > $build/$level.build.log 2>&1
+  verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style $defines --top-module ace_rate_tb \
+    -Mdir $build/$level ${rtl/rtl\/ace_feed.sv/$feed} tb/macros/*.v $build/icg_cell.v \
+    tests/coded_rate/ace_rate_tb.sv tests/coded_rate/ace_coded_probe.sv > $build/$level.build.log 2>&1
 }
 
 rate_run() {
@@ -193,6 +194,10 @@ rate_run() {
 # The rate bench sends blocks with TLAST on a data beat, one kept byte per
 # beat, with an idle cycle after every 1,000 beats, so its lost-cycle check
 # must count exactly those gaps.
+#
+# A feed that never merges a TKEEP = 0 TLAST beat with the byte before it
+# loses a cycle in every block, and the rate bench must then fail on its own
+# port count (+max_lost=0), while the probe counts one lost cycle per block.
 if [ $selftest = 1 ]; then
   passed=0
   failed=0
@@ -214,6 +219,33 @@ if [ $selftest = 1 ]; then
     tail -20 $build/ace.build.log
     failed=$((failed + 1))
   fi
+
+  mkdir -p $build/no_merge
+  sed 's/& *fifo_last\[next_pointer\] *;/\& 1'"'"'b0;/' rtl/ace_feed.sv > $build/no_merge/ace_feed.sv
+  if cmp -s rtl/ace_feed.sv $build/no_merge/ace_feed.sv; then
+    echo "no_merge: no 'fifo_last[next_pointer];' term to remove in rtl/ace_feed.sv"
+    failed=$((failed + 1))
+  elif build_rate_bench ace $build/no_merge/ace_feed.sv; then
+    log=$build/ace.no_merge.log
+    timeout 120 $build/ace/Vace_rate_tb +case=tlast_empty_uniform +max_lost=0 +period_ns=$period > $log 2>&1
+    grep '^\[[0-9]*\] \|^LOST \|^BENCH ' $log | sed 's/^/    /'
+    blocks=$(sed -n 's/^CASE lane 0 blocks \([0-9]*\) .*/\1/p' $log)
+    probe_lost=$(awk '/^CODED / { print $6 - $4 + 1 - $8 }' $log)
+    # The last block's TKEEP = 0 beat falls after the last coded byte.
+    if grep -q '^\[[0-9]*\] lane 0: [0-9]* cycles lost at the port, at most 0 allowed$' $log && \
+        grep -q '^BENCH FAIL$' $log && ! grep -q '^BENCH PASS$' $log && [ -n "$blocks" ] && \
+        [ "$probe_lost" = $((blocks - 1)) ]; then
+      echo "no_merge: the bench fails on its port count, the probe counts $probe_lost lost cycles in $blocks blocks"
+      passed=$((passed + 1))
+    else
+      echo "no_merge: not caught by the bench, or ${probe_lost:-no} lost cycles at the probe in ${blocks:-no} blocks"
+      failed=$((failed + 1))
+    fi
+  else
+    tail -20 $build/ace.build.log
+    failed=$((failed + 1))
+  fi
+
   if [ $failed -eq 0 ]; then
     echo "SELFTEST PASSED"
   else
@@ -247,12 +279,27 @@ else
   failed=$((failed + 1))
 fi
 
+# LISTED MISSES
+# A tb/pending row keyed coded_rate names the runs that may still lose cycles,
+# as LEVEL:CASE words. Such a run that loses cycles is a miss, and one that
+# loses none fails, so that the row is brought up to date.
+if [ ! -f tb/pending ]; then
+  echo "no tb/pending"
+  failed=$((failed + 1))
+fi
+misses=$(awk '$1 == "coded_rate" { for (i = 2; i <= NF; i++) { word = $i; sub(/[,;.]$/, "", word)
+  if (word ~ /^ace2?:[a-z0-9_]+$/) print word } }' tb/pending 2>/dev/null)
+missed=0
+ran=
+
 # RATE CASES
 # A pending run of 359 bytes in a block of lowercase letters, then random
 # blocks. Blocks closed by a TKEEP = 0 beat with TLAST, after full beats, after
 # single 8-byte beats, after beats of one kept byte on average, and after a
 # 65,536-byte split, where the lane absorbs the beat. The same blocks with TLAST
-# on their last data beat show the rate without the empty beat.
+# on their last data beat show the rate without the empty beat. Where every
+# block has one shape, the rate bench also counts lost cycles at the port and
+# fails on any (+max_lost=0).
 for level in ace ace2; do
   if ! build_rate_bench $level; then
     tail -20 $build/$level.build.log
@@ -264,29 +311,50 @@ for level in ace ace2; do
     runs=("letters_then_random +case=letters_then_random +beat_bytes=1"
           "tlast_on_data +case=tlast_on_data"
           "tlast_empty +case=tlast_empty"
-          "tlast_empty_short +case=tlast_empty_short"
+          "tlast_empty_short +case=tlast_empty_short +max_lost=0"
+          "tlast_empty_uniform +case=tlast_empty_uniform +max_lost=0"
           "tlast_empty_sparse +case=tlast_empty_sparse"
           "tlast_absorbed +case=tlast_absorbed")
   else
     runs=("letters_then_random +case=letters_then_random +beat_bytes=2"
           "tlast_empty_lanes2 +case=tlast_empty_lanes2"
+          "tlast_empty_uniform +case=tlast_empty_uniform +max_lost=0"
           "tlast_absorbed +case=tlast_absorbed")
   fi
   for run in "${runs[@]}"; do
     read name arguments <<< "$run"
+    ran="$ran $level:$name"
+    listed=0
+    if [[ " $(echo $misses) " == *" $level:$name "* ]]; then
+      listed=1
+    fi
     rate_run $level $name $arguments
+    lost_words="$lost_total lost $([ $lost_total -eq 1 ] && echo cycle || echo cycles)"
     if [ $bench_ok = 0 ]; then
       echo "$level $name: FAIL  no rate measured"
+      failed=$((failed + 1))
+    elif [ $lost_total -eq 0 ] && [ $listed = 1 ]; then
+      echo "$level $name: FAIL  no cycle lost, but tb/pending lists it as a miss"
       failed=$((failed + 1))
     elif [ $lost_total -eq 0 ]; then
       echo "$level $name: pass  no cycle lost"
       passed=$((passed + 1))
+    elif [ $listed = 1 ]; then
+      echo "$level $name: MISS  $lost_words, listed in tb/pending"
+      missed=$((missed + 1))
     else
-      echo "$level $name: FAIL  $lost_total lost $([ $lost_total -eq 1 ] && echo cycle || echo cycles)"
+      echo "$level $name: FAIL  $lost_words"
       failed=$((failed + 1))
     fi
   done
 done
 
-echo "$passed passed, $failed failed"
+for word in $misses; do
+  if [[ " $ran " != *" $word "* ]]; then
+    echo "$word: FAIL  listed in tb/pending, but no such run"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed, $missed listed misses"
 [ $failed -eq 0 ]

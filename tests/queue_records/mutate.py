@@ -4,6 +4,8 @@ import sys
 
 WRITE = re.compile(r"\bif\s*\(\s*push_first\s*&\s*\(\s*tail_q\s*==\s*[^;\n]*?\(\s*entry\s*\)\s*\)\s*\)\s*begin\b")
 ONES = re.compile(r"\bentry_ones_q\s*\[\s*entry\s*\]\s*<=\s*([^;]+);")
+POP = re.compile(r"\bif\s*\(\s*pop\s*\)\s*begin\b")
+DRAIN_ONES = re.compile(r"\bones_q\s*<=\s*head_ones\s*;")
 TOKEN = re.compile(r"\b(begin|end)\b")
 
 
@@ -35,27 +37,10 @@ def paren_end(text, start):
     fail("no closing parenthesis for the one at offset %d" % start)
 
 
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: mutate.py PACKER.sv OUT.sv")
-    text = open(sys.argv[1]).read()
-
-    # WRITE CONDITION
-    matches = list(WRITE.finditer(text))
-    if len(matches) != 1:
-        fail("%d queue writes of the form 'if (push_first & (tail_q == ...(entry))) begin' in %s, expected 1"
-             % (len(matches), sys.argv[1]))
-    write = matches[0]
-    line = text.count("\n", 0, write.start()) + 1
-    branch_end = block_end(text, write.end())
-    values = ONES.findall(text, write.end(), branch_end)
-    if len(values) != 1:
-        fail("%d writes of entry_ones_q[entry] under the queue write condition, expected 1" % len(values))
-    value = values[0].strip()
-
-    # END OF THE IF CHAIN
-    # The override goes after every else branch, because the last assignment in the block wins.
-    chain_end = branch_end
+# Position just past the last else branch of the if chain whose first branch ends at start. An override placed
+# there comes after every branch, and the last assignment in the block wins.
+def chain_end_after(text, start):
+    chain_end = start
     while True:
         follow = re.compile(r"\s*else\b\s*").match(text, chain_end)
         if not follow:
@@ -68,8 +53,53 @@ def main():
             position = paren_end(text, position)
         opening = re.compile(r"\s*begin\b").match(text, position)
         if not opening:
-            fail("an else branch of the queue write has no begin, at offset %d" % position)
+            fail("an else branch has no begin, at offset %d" % position)
         chain_end = block_end(text, opening.end())
+    return chain_end
+
+
+def main():
+    arguments = sys.argv[1:]
+    drain_too = arguments[:1] == ["--drain"]
+    if drain_too:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        fail("usage: mutate.py [--drain] PACKER.sv OUT.sv")
+    source, target = arguments
+    text = open(source).read()
+
+    # WRITE CONDITION
+    matches = list(WRITE.finditer(text))
+    if len(matches) != 1:
+        fail("%d queue writes of the form 'if (push_first & (tail_q == ...(entry))) begin' in %s, expected 1"
+             % (len(matches), source))
+    write = matches[0]
+    line = text.count("\n", 0, write.start()) + 1
+    branch_end = block_end(text, write.end())
+    values = ONES.findall(text, write.end(), branch_end)
+    if len(values) != 1:
+        fail("%d writes of entry_ones_q[entry] under the queue write condition, expected 1" % len(values))
+    value = values[0].strip()
+
+    # DRAIN COPY
+    # With --drain the copy that the drain takes of the head's ones bit, when the first byte leaves, is rewritten
+    # too, so a record loses its ones bit wherever it is held until its run is out.
+    where = "the queue write at line %d" % line
+    if drain_too:
+        drains = [match for match in POP.finditer(text)
+                  if len(DRAIN_ONES.findall(text, match.end(), block_end(text, match.end()))) == 1]
+        if len(drains) != 1:
+            fail("%d blocks 'if (pop) begin' with 'ones_q <= head_ones;' in %s, expected 1" % (len(drains), source))
+        drain = drains[0]
+        where += " and the drain copy at line %d" % (text.count("\n", 0, drain.start()) + 1)
+        drain_end = chain_end_after(text, block_end(text, drain.end()))
+        line_start = text.rfind("\n", 0, drain.start()) + 1
+        override = "\n%sif (mutant_here) ones_q <= %s;" % (text[line_start:drain.start()], value)
+        text = text[:drain_end] + override + text[drain_end:]
+    written = "entry_ones_q and ones_q" if drain_too else "entry_ones_q"
+
+    # END OF THE IF CHAIN
+    chain_end = chain_end_after(text, branch_end)
 
     line_start = text.rfind("\n", 0, write.start()) + 1
     indent = text[line_start:write.start()]
@@ -91,15 +121,14 @@ def main():
         "    if ($value$plusargs(\"mutant=%s\", mutant_path))\n"
         "      mutant_here = mutant_path == $sformatf(\"%m\");\n"
         "    if (mutant_here)\n"
-        "      $display(\"MUTANT %m entry_ones_q written every cycle with " + value.replace('"', "'") + "\");\n"
+        "      $display(\"MUTANT %m " + written + " written every cycle with " + value.replace('"', "'") + "\");\n"
         "  end\n"
         "\n"
     )
     text = text[:always] + declaration + text[always:]
 
-    open(sys.argv[2], "w").write(text)
-    print("mutate: entry_ones_q[entry] <= %s on every cycle, the write condition at line %d of %s"
-          % (value, line, sys.argv[1]))
+    open(target, "w").write(text)
+    print("mutate: %s <= %s on every cycle, %s of %s" % (written, value, where, source))
 
 
 main()

@@ -88,14 +88,16 @@ run_bench() {
 }
 
 # SELF-TEST
-# Lane 1 substream 2 rewrites the ones bit of every queue entry on every cycle. The bench must then fail on a
-# byte of that substream, while the same build without +mutant passes.
+# Lane 1 substream 2 rewrites the ones bit of every queue entry and the drain's copy of it on every cycle. The
+# drain takes the copy when a record's first byte leaves, and most carry runs leave the queue on the edge after
+# their push, so the copy is where a wrong ones bit meets the run. The bench must then fail on a byte of that
+# substream, while the same build without +mutant passes.
 target='ace_tb.dut.g_lane1.u_lane1.g_substream[2].u_packer'
 if [ $selftest = 1 ]; then
   passed=0
   failed=0
   mkdir -p $work/mutant
-  if ! python3 tests/queue_records/mutate.py rtl/ace_packer.sv $work/mutant/ace_packer.sv 2>&1 | \
+  if ! python3 tests/queue_records/mutate.py --drain rtl/ace_packer.sv $work/mutant/ace_packer.sv 2>&1 | \
       tee $work/mutate.log || ! build_bench $work/mutant $work/mutant/ace_packer.sv; then
     echo "SELFTEST FAILED: no mutant build"
     finish 0 1
@@ -151,7 +153,8 @@ fi
 
 # RECORD COUNTS
 # Every substream of both lanes must push at least one carry release over a run, and the probe's counts of every
-# record kind must equal those of the C model.
+# record kind must equal those of the C model. The carry_waits column counts the carry runs still queued on the edge
+# after their push, the only ones whose stored ones bit reaches the output.
 if python3 - $work/events.txt $log <<'PYTHON'
 import re, sys
 model = {}
@@ -160,18 +163,20 @@ for line in open(sys.argv[1]):
     model[lane, level] = counts
 probe = {}
 pattern = re.compile(r"^RECORDS \S*u_lane(\d)\.g_substream\[(\d)\]\.u_packer\.u_records_probe "
-                     r"carry_runs (\d+) carry_single (\d+) byte_runs (\d+) tail_runs (\d+)$")
+                     r"carry_runs (\d+) carry_single (\d+) byte_runs (\d+) tail_runs (\d+) carry_waits (\d+)$")
+waits = {}
 for line in open(sys.argv[2]):
     if line.startswith("RECORDS "):
         match = pattern.match(line.strip())
         if not match:
             sys.exit("unparsed probe line: " + line.strip())
         lane, level, *counts = (int(field) for field in match.groups())
-        probe[lane, level] = counts
+        probe[lane, level] = counts[:4]
+        waits[lane, level] = counts[4]
 if sorted(model) != sorted(probe) or len(model) != 16:
     sys.exit("probe lines for %s, model counts for %s" % (sorted(probe), sorted(model)))
 bad = 0
-print("lane level  carry_runs  carry_single  byte_runs  tail_runs   (probe, model where it differs)")
+print("lane level  carry_runs  carry_single  byte_runs  tail_runs  carry_waits   (probe, model where it differs)")
 for key in sorted(model):
     fields = []
     for probe_count, model_count in zip(probe[key], model[key]):
@@ -183,7 +188,7 @@ for key in sorted(model):
     if probe[key][0] == 0:
         note += "  no carry release over a run"
         bad = 1
-    print("%4d %5d  %10s  %12s  %9s  %9s%s" % (key + tuple(fields) + (note,)))
+    print("%4d %5d  %10s  %12s  %9s  %9s  %11d%s" % (key + tuple(fields) + (waits[key], note)))
 sys.exit(bad)
 PYTHON
 then

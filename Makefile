@@ -210,16 +210,11 @@ ci-level:
 ace2-%:
 	$(MAKE) --no-print-directory DESIGN=ace2 $*
 
-# The coded rate is an open item while tb/pending lists it: a miss then passes this target, and a pass with the row
-# still listed fails it, so that the row is removed.
+# Runs listed in tb/pending under coded_rate are misses: they print MISS, and fail once they pass.
 coded-rate:
 	@mkdir -p $(LOGS)
-	if tests/coded_rate/run.sh 2>&1 | tee $(LOGS)/coded_rate.log; then \
-	  ! grep -q '^coded_rate ' tb/pending || { echo "coded-rate: passes, remove its row from tb/pending"; exit 1; }; \
-	else \
-	  grep -q '^coded_rate ' tb/pending && echo "coded-rate: miss listed in tb/pending"; \
-	fi
-	tests/coded_rate/run.sh --selftest 2>&1 | tee $(LOGS)/coded_rate_selftest.log
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/coded_rate/run.sh 2>&1 | tee $(LOGS)/coded_rate.log
+	THREADS=$(THREADS) taskset -c $(CPUS) tests/coded_rate/run.sh --selftest 2>&1 | tee $(LOGS)/coded_rate_selftest.log
 
 # The release queue's figures from the cycle model. The self-test runs four records, which must show the one stall
 # of the RTL of run r20 on the workload.

@@ -125,7 +125,8 @@ block's substream, and a carry out of the partial byte always finds a full cache
 nonzero only while the cache is full.
 
 A release is one byte followed by a run of N equal bytes (0xFF or 0x00). Each coder queues its releases as records
-{first byte, run byte, run length} and drains them into staging at one byte per cycle while coding continues.
+{first byte, run byte, run length} and drains them into staging while coding continues, the first byte in one cycle
+and the run at up to eight bytes per cycle (section Release queues).
 
 The pending count needs 16 bits. A block holds at most 65,536 bytes, so a coder makes at most 65,536 decisions and
 emits at most 5 x 65,536 = 327,680 bits, which is 40,960 bytes. With the 9 flush bits and the padding a substream has
@@ -873,6 +874,10 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
      - 1,803 MB/s
    * - two lanes, block-serial source, measured
      - 914 MB/s, one lane busy at a time
+   * - one lane, 65,536 lowercase letters then four blocks of 2,048 random bytes, measured at the coders (run r32)
+     - 899.4 MB/s, 57 cycles lost behind the waiting runs of levels 1 and 2
+   * - two lanes, the same stream on each lane, measured at the coders (run r32)
+     - 898.3 MB/s on each lane, 149 cycles lost on each
    * - one lane, blocks of n < 8 bytes
      - n bytes per 8 output beats, 112.5 x n MB/s
    * - two lanes, blocks of n < 16 bytes on both lanes

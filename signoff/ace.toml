@@ -43,11 +43,14 @@ plusargs = ["+verilator+rand+reset+2 +verilator+seed+1 +test=ctrl_order", "+veri
 
 # The rate bench holds the input busy on blocks of one shape, checks every coded byte and fails on a cycle lost at
 # the port, so a TKEEP = 0 TLAST beat that costs a cycle is caught.
+# Its second run sends 69,360 bytes per lane in blocks closed by TKEEP = 0 TLAST beats, one kept byte per beat with
+# an idle cycle after each beat, so each block ends on its own end token and a byte count that such a token fails to
+# restart splits a block.
 [[extra_bench]]
 top = "ace_rate_tb"
 files = ["tests/coded_rate/ace_rate_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=tlast_empty_uniform +max_lost=0"]
+plusargs = ["+case=tlast_empty_uniform +max_lost=0", "+case=tlast_late_long +beat_bytes=1 +gap_every=1"]
 
 [[rebuilt]]
 committed = "views/ace.lef"

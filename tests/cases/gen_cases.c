@@ -1134,6 +1134,17 @@ static void case_tlast_empty(void)
     }
     case_close();
 
+    /* 34 blocks of 2,040 bytes, 69,360 bytes on each lane, each block closed by a TKEEP = 0 TLAST beat. Sent as one
+       kept byte per beat, with TDEST alternating (two lanes) or an idle cycle after each beat (one lane), the lane's
+       FIFO is empty when a block's last byte leaves the feed, so each block ends on its own end token. The feed's
+       byte count must restart at every end token, or the lane splits a block after 65,536 bytes of the run. */
+    case_open("tlast_late_long");
+    for (lane = 0; lane < 2; lane++) {
+        rng_seed(157);
+        add_random_blocks(lane, 34, 255, 255, 1);
+    }
+    case_close();
+
     /* 65,536 bytes closed by the split, then the TLAST beat that the lane absorbs */
     case_open("tlast_absorbed");
     memset(data, 0, sizeof data);

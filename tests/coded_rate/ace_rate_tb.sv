@@ -396,7 +396,8 @@ module ace_rate_tb;
     end
   endtask
 
-  // A gap of one idle cycle after every gap_every beats is only for the self-test of the rate check.
+  // A gap of one idle cycle after every gap_every beats, for the self-test of the rate check and for cases that need
+  // the lane's FIFO empty behind a beat (tlast_late_long on one lane).
   task automatic send_all(input int gap_every);
     beat_t beat;
     longint sent;

@@ -91,7 +91,8 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
        eight substreams and is counted. A TKEEP = 0 TLAST beat queued behind a block's last byte closes the block on
        that byte and leaves the FIFO with it, so it costs no cycle.
      - ``+test=empty_long``, ``tests/coded_rate`` (``tlast_empty``, ``tlast_empty_short``, ``tlast_empty_sparse``,
-       ``tlast_absorbed``, ``tlast_empty_lanes2``)
+       ``tlast_absorbed``, ``tlast_empty_lanes2``), the rate bench's ``tlast_late_long`` (each block closed by its own
+       end token, 69,360 bytes per lane)
      - pass (run r32)
    * - 10
      - With ``LANES`` = 1, a beat with TDEST = 1 had no outcome.

@@ -93,7 +93,7 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - ``+test=empty_long``, ``tests/coded_rate`` (``tlast_empty``, ``tlast_empty_short``, ``tlast_empty_sparse``,
        ``tlast_absorbed``, ``tlast_empty_lanes2``), the rate bench's ``tlast_late_long`` (each block closed by its own
        end token, 69,360 bytes per lane)
-     - pass (run r32)
+     - pass (run r34)
    * - 10
      - With ``LANES`` = 1, a beat with TDEST = 1 had no outcome.
      - minor
@@ -138,7 +138,7 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - ``+test=workload``, ``tests/coded_rate`` (``letters_then_random``)
      - pass on the workload (901 MB/s with one lane). A waiting run of over 256 bytes (one lane) or 112 bytes (two
        lanes) still stalls the lane: ``letters_then_random`` loses 57 cycles on ``ace`` and 149 on each lane of
-       ``ace2`` (run r32), a listed miss.
+       ``ace2`` (run r34), a listed miss.
    * - d
      - A block's first beat is accepted while the lane is stalled, then CTRL is changed. The order was sampled when
        the byte reached the feed, so the accepted block took the new order.

@@ -8,7 +8,10 @@ at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and t
 function, ports and registers. Figures name the run that made them. Figures of ``ace`` from run r18 are those of
 release 1.1.1, whose pins, LEF, RTL and constraints ``ace`` keeps apart from the release queue of six records (run
 r21). Runs r24, r27 and r30 are ``ace`` with that queue. Release 2.0 is commit 4e89a1a, built clean by run r30
-(``ace``) and run r29 (``ace2``), each giving SIGNOFF PASS and release SIGNOFF PASS.
+(``ace``) and run r29 (``ace2``), each giving SIGNOFF PASS and release SIGNOFF PASS. Runs r32 (``ace2``) and r33
+(``ace``) are the clean builds of the port repairs after release 2.0 (mask drain of the release queues, TKEEP = 0
+TLAST beats without a lost cycle, CTRL under the config reset, shift-mode Liberty views), signed off at commit
+67d52ed without the release bars.
 Coordinates are in um from the die's lower left corner.
 
 Outline
@@ -141,22 +144,21 @@ matches that of ``clk``. Each register file has a clock buffer of its own at the
 holds the registers at the ports within 55.5 ps (``clk``) and 111.1 ps (``cfg_clk``) of their clock's mean arrival.
 
 ===============================================  ==========================  ===
-Clock figure, with the port driver               Value                       Run
+Clock figure                                     Value                       Run
 ===============================================  ==========================  ===
-``clk``, mean register arrival, SS / TT / FF     336.3 / 255.7 / 210.1 ps    r30
-``cfg_clk``, the same                            317.8 / 241.1 / 197.4 ps    r30
-skew (sign-off, SS)                              64.1 ps                     r30
-port skew (sign-off, SS), ``clk``, ``cfg_clk``   26.4 and 1.4 ps             r30
-worst clock-pin slew at TT                       41.1 ps                     r30
+``clk``, mean register arrival, SS / TT / FF     306.9 / 232.7 / 191.0 ps    r33
+``cfg_clk``, the same                            291.1 / 221.0 / 181.3 ps    r33
+port skew (sign-off, SS), ``clk``, ``cfg_clk``   22.6 and 1.5 ps             r33
+worst clock-pin slew at TT (sign-off)            28.2 ps                     r33
 ===============================================  ==========================  ===
 
-``cfg_clk`` arrives 18.5, 14.6 and 12.7 ps before ``clk`` at SS, TT and FF (r30; 18.4, 14.5 and 12.6 ps in r24), more than the 10 ps the trees are balanced
-to. The clock tree stage matched the two within 1 ps on estimated wires, but it estimates long clock wires with about
-40% more capacitance than they extract with, and ``cfg_clk``'s delay chain carries more long wire than ``ace``'s
-``clk`` tree. Paths between the clocks keep at least +20.1 ps of hold at FF and +291.8 ps of setup at SS with
-sign-off's SPEF and no port driver (r24); the routed clock report of r30 gives +18.4 ps of hold at FF, from
-``scan_lockup_0`` to a level 0 scan input. The record of the cause is ``runs/r24-cfg-clk-gap.rst``. ``ace2`` keeps
-the two within 3.5 ps (see Two-lane block ``ace2``).
+The arrivals are from the routed clock report (``make clock-report-routed``), from the port without a driver.
+``cfg_clk`` arrives 15.8, 11.7 and 9.7 ps before ``clk`` at SS, TT and FF (r33; 18.5, 14.6 and 12.7 ps in r30), more
+than the 10 ps the trees are balanced to at SS and TT. The clock tree stage matched the two within 1 ps on estimated
+wires, but it estimates long clock wires with about 40% more capacitance than they extract with, and ``cfg_clk``'s
+delay chain carries more long wire than ``ace``'s ``clk`` tree. The routed clock report of r33 gives +22.3 ps of hold
+at FF on paths from ``cfg_clk`` to ``clk``. The record of the cause is ``runs/r24-cfg-clk-gap.rst``. ``ace2`` keeps
+the two within 1.4 ps (see Two-lane block ``ace2``).
 
 Hold does not lean on the chip's clock drivers. The flow repairs hold with no driving cell on any port, the case in
 which data reaches the inputs earliest against the clocks, and the timing views are written from constraints without
@@ -358,7 +360,8 @@ macros and 1.8 GB/s at one byte per cycle on each lane. Its function, clocks, mo
 west-edge pin order are those of ``ace``, and ``m_axis_tid`` carries the lane. Both levels' views name the cell
 ``ace`` (LEF macro, Liberty cell and netlist module), so a chip library holds one of the two, or renames one when both
 are used. Figures below name their run. r29 is the release run of ``ace2`` for release 2.0: a clean ``make
-ace2-signoff`` of commit 4e89a1a and the release bars on its build, both SIGNOFF PASS.
+ace2-signoff`` of commit 4e89a1a and the release bars on its build, both SIGNOFF PASS. r32 is the clean build of
+the port repairs: ``make ace2-signoff`` of commit 67d52ed, SIGNOFF PASS.
 
 Outline and power
 ~~~~~~~~~~~~~~~~~
@@ -381,12 +384,12 @@ feed points       VDD at y = 10, 30, 50 and 70 on each VDD strap (224), VSS at y
 ======================  =====================================================  ===
 Figure                  Value                                                  Run
 ======================  =====================================================  ===
-power                   88.3 mW at TT (0.70 V), func mode, workload, estimate  r29
+power                   88.6 mW at TT (0.70 V), func mode, workload, estimate  r32
 register files          54.2 mW, estimate                                      r29
 clock tree              12.9 mW                                                r29
 flops, other logic      13.7 mW and 7.5 mW                                     r29
 leakage                 1.1 mW                                                 r29
-static drop, worst      13.8 mV (1.97%) on VSS, 12.2 mV (1.75%) on VDD         r29
+static drop, worst      13.8 mV (1.97%) on VSS, 12.2 mV (1.75%) on VDD         r32
 ======================  =====================================================  ===
 
 The register files have a typical-only Liberty. Sign-off adds their stated power (2.5 mW for a 128x64, 1.8 mW for a
@@ -404,13 +407,12 @@ ace2-clock-report-routed``).
 =======  ==============  ==================  ==========  ===
 Corner   ``clk`` (ps)    ``cfg_clk`` (ps)    Gap (ps)    Run
 =======  ==============  ==================  ==========  ===
-SS       356.1           359.6               3.5         r29
-TT       271.7           274.4               2.7         r29
-FF       223.7           225.8               2.1         r29
+SS       371.8           370.7               1.1         r32
+TT       283.5           284.3               0.8         r32
+FF       233.5           234.9               1.4         r32
 =======  ==============  ==================  ==========  ===
 
-Setup is +23.5 ps at SS and hold +4.3 ps at FF (r29). The worst hold path runs from lane 1's control to its level 7
-register file.
+Setup is +23.0 ps at SS and hold +5.2 ps at FF (r32; +23.5 and +4.3 ps in r29).
 
 Feeding both lanes
 ~~~~~~~~~~~~~~~~~~
@@ -427,8 +429,12 @@ input port takes one beat per cycle, and a beat serves one lane.
 
 Short blocks are limited by the output port, because every block ends eight substreams with one last beat each and
 the port takes one beat per cycle. With blocks of n < 16 bytes on both lanes the rate is 2n bytes per 16 output
-beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 991 MB/s on its short-block case and 0 cycles
-lost per block change (r29).
+beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 954 MB/s on its short-block case and 0 cycles
+lost per block change (r32; 991 MB/s on the short-block case in r29).
+
+A substream's run of pending 0xFF bytes longer than 112 bytes, waiting on both lanes at once, stalls the lanes while
+it drains (ACE encoder interface, section Throughput). A 65,536-byte block of lowercase letters followed by random
+blocks loses 149 cycles on each lane at the coders (run r34).
 
 Pins
 ~~~~

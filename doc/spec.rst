@@ -310,7 +310,7 @@ most 5 bits per decision), so the queue fills only while a long run drains and m
 The lane stalls when the queue could overflow on the next edge, with room kept for two records while a flush is on its
 way. Stalls were counted with the cycle model of the release queues, drains, staging and lane merge in
 ``tests/queue_model``, which reproduces the RTL's one stall on the letter stream of one lane cycle for cycle (51
-cycles, from cycle 65,628 to 65,678, run r32).
+cycles, from cycle 65,628 to 65,678, run r34).
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +413,11 @@ other rising edge of ``clk``. The two clocks are timed together as synchronous c
 core period. No synchronizer sits on these paths. The two trees are balanced against each other, and their mean
 register arrivals should lie within 10 ps at SS, TT and FF on the extracted layout.
 
-``ace2`` meets this (3.5, 2.7 and 2.1 ps at SS, TT and FF, run r29). ``ace`` does not: its ``cfg_clk`` arrives 18.5,
-14.6 and 12.7 ps before ``clk`` (run r30; 18.4, 14.5 and 12.6 ps in run r24). The clock tree stage balances the trees on estimated wires, and estimates
+``ace2`` meets this (1.1, 0.8 and 1.4 ps at SS, TT and FF, run r32). ``ace`` does not at SS and TT: its ``cfg_clk``
+arrives 15.8, 11.7 and 9.7 ps before ``clk`` (run r33; 18.5, 14.6 and 12.7 ps in run r30). The clock tree stage balances the trees on estimated wires, and estimates
 long clock wires with about 40% more capacitance than they extract with. ``cfg_clk``'s delay chain carries more long
 wire than ``ace``'s narrow ``clk`` tree, so it gains more once routed. On ``ace2`` the wider ``clk`` tree gains about
-as much, and the error cancels. Paths between the clocks keep at least 20.1 ps of hold at FF on ``ace``. Solving the
+as much, and the error cancels. Paths from ``cfg_clk`` to ``clk`` keep +22.3 ps of hold at FF on ``ace`` (run r33). Solving the
 balance on one extracted clock wire model cut ``ace``'s routed gap to 11.9 ps at SS and 7.2 ps at FF, not below
 10 ps, and was not adopted (run r31).
 
@@ -584,7 +584,7 @@ The outline was fixed at RTL freeze from the netlist of that time (53.06% at the
 
 The 53% is the starting utilization that sized the outline, not a figure that holds today. The release queue of six
 records (run r21) is a recorded RTL change made after the freeze for a failing throughput target, and its cells go
-inside the fixed outline. With it, ``ace`` fills 56.09% of its core at the floorplan (runs r24 and r30). The floorplan check
+inside the fixed outline. With it and its mask drain, ``ace`` fills 56.97% of its core at the floorplan (run r33). The floorplan check
 holds the outline to its frozen die and core sizes, 200 rows and 4:1, and prints the utilization as a figure.
 
 Placement
@@ -874,9 +874,9 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
      - 1,803 MB/s
    * - two lanes, block-serial source, measured
      - 914 MB/s, one lane busy at a time
-   * - one lane, 65,536 lowercase letters then four blocks of 2,048 random bytes, measured at the coders (run r32)
+   * - one lane, 65,536 lowercase letters then four blocks of 2,048 random bytes, measured at the coders (run r34)
      - 899.4 MB/s, 57 cycles lost behind the waiting runs of levels 1 and 2
-   * - two lanes, the same stream on each lane, measured at the coders (run r32)
+   * - two lanes, the same stream on each lane, measured at the coders (run r34)
      - 898.3 MB/s on each lane, 149 cycles lost on each
    * - one lane, blocks of n < 8 bytes
      - n bytes per 8 output beats, 112.5 x n MB/s
@@ -973,8 +973,8 @@ to 0.030 um below the north core edge, because their origins snap down to the M4
      - 308.394 x 80.190 um (24,730 um2)
 
 The outline was fixed at the first floorplan of ``ace2`` (run r20), and the floorplan script sets it as a constant.
-The release queue of six records (run r21) added about 7% of cell area inside it, so ``ace2`` now fills 56.23% of
-its core at the floorplan (runs r23 and r29), against the 52.99% that sized it. The floorplan check holds the outline to its
+The release queue of six records (run r21) and its mask drain (run r32) added cell area inside it, so ``ace2`` now
+fills 56.73% of its core at the floorplan (run r32), against the 52.99% that sized it. The floorplan check holds the outline to its
 frozen die and core sizes and 281 rows, and prints the utilization as a figure.
 
 Floorplan

@@ -227,3 +227,12 @@ The release runs of commit 4e89a1a, clean clones side by side on a 15-core AMD E
 took 109.7 min to the views (detailed route 46.4, ECO 24.0), 147 min for ``make ace2-signoff`` and 2 h 43 min with
 the release bars; ``ace`` took 117.1 min to the views (detailed route 59.1, ECO 37.5 with a 9.3 min pause for
 memory), 143 min for ``make signoff`` and 2 h 44 min with the release bars.
+
+Runs r32 and r33
+----------------
+
+Clean clones of commit 08c350f side by side: ``ace2`` at 10 threads on CPUs 0-9 and ``ace`` at 4 threads on CPUs
+10-13. The table by stage is in ``runs/r32-r34-port-repairs.rst``. ``ace2`` took 226 min to the views (detailed route
+99.2, ECO 54.0) and 64 min more for the sign-off command beside the own checks; ``ace`` took 244 min to the views
+(detailed route 125.2, ECO 78.2 with a 19.4 min pause for memory) and 43 min more. The detailed routes took about
+twice as long as in r29 and r30, which ran on a 15-core AMD EPYC; these ran on a 15-core Intel Xeon at 2.0 GHz.

@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in runs r27 and r30 for ``ace`` and in runs r23, r26 and r29 for ``ace2`` (r29 and r30 wrote the figures of r26 and r27 again, unchanged), and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in runs r27, r30 and r33 for ``ace`` and in runs r23, r26, r29 and r32 for ``ace2`` (r29 and r30 wrote the figures of r26 and r27 again, unchanged), and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -357,3 +357,33 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - 0
      -
      - r31-cfg-clk-trial
+   * - r32, ``ace2`` after the port repairs, clean clone
+     - 08c350f, signed off at 67d52ed
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - +23.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 11,680.6 (cells)
+     - r32-r34-port-repairs
+   * - r33, ``ace`` after the port repairs, clean clone
+     - 08c350f, signed off at 67d52ed
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - +15.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 6,037.5 (cells)
+     - r32-r34-port-repairs
+   * - r34, tests of the repairs on the release 2.0 RTL and the repaired RTL; queue model; mutants
+     - 2d60f29 (tests), 4e89a1a (RTL before)
+     - RTL simulation, cycle model, ``signoff run --only bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - r32-r34-port-repairs

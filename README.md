@@ -13,41 +13,42 @@ RTL builds at two lane counts from one source, and both builds name their cell `
 
 ![routed ace2](doc/ace2_route.png)
 
-The routed `ace2` of release 2.0 (run r29, commit 4e89a1a, after the ECO; the same picture as run r26), drawn by `flow/picture.py` with the cells coloured by unit along the data flow (input stage brown, lane control gold,
+The routed `ace2` of run r32 (built from commit 08c350f, after the ECO), drawn by `make ace2-final-picture` (`flow/picture.py`) with the cells coloured by unit along the data flow (input stage brown, lane control gold,
 level 0-3 coders blue, level 4-7 coders cyan beside their register files, packers green, merges red and orange,
 configuration purple, clock tree black).
 
 ## State at this commit
 
-Release 2.0 is `ace2` and `ace` signed off from one commit, 4e89a1a. Runs r29 (`ace2`) and r30 (`ace`) built both
-levels from clean clones with empty build folders (`runs/r29-r30-release-2.0.rst`): `make ace2-signoff` and `make
-signoff` with `SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS (29 checks) and every own check passing, and
-`signoff run --release` gave SIGNOFF PASS (30 checks) on each. `tb/pending` is empty. Commits after 4e89a1a change
-documents and run records, and one test script: the mutant proof now runs `sby` outside make's jobserver, because
-under `make ci`'s `-j2` its self-test waited for a slot until its time-out (commit b8f60ce). The release runs ran it
-outside any jobserver, where it passed.
+The RTL and flow after release 2.0 carry repairs at the ports of both levels (runs r32 to r34,
+`runs/r32-r34-port-repairs.rst`): the release queues drain a pending run at up to eight bytes per cycle, a TKEEP = 0
+TLAST beat queued behind a block's last byte costs no cycle, CTRL's order bits read 0 from the edge at which the
+config reset takes effect, the hand-off views add Liberty models of the shift mode at SS, TT and FF, and the loop
+report fails on a negative loop slack. Both levels were laid out again from clean clones of commit 08c350f and
+signed off at commit 67d52ed, which changes only tests, their sign-off runs and documents (no stage stamp changed):
+r32 (`ace2`) and r33 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the lock beside it) with every own check passing. The release bars were not
+run on these builds. Later commits change documents and run records only.
 
 ## Targets and results
 
-Each figure names its run: r29 (`ace2`) and r30 (`ace`) are the release runs of commit 4e89a1a.
+Each figure names its run: r32 (`ace2`) and r33 (`ace`) are the layout runs of the repairs, r34 the tests of them.
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 29 checks; release SIGNOFF PASS, 30 checks (r29) | SIGNOFF PASS, 29 checks; release SIGNOFF PASS, 30 checks (r30) | sign-off |
-| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.5 ps (r29) | +36.5 ps (r30) | sign-off slack |
-| Hold | non-negative at SS, TT and FF | +4.3 ps at FF (r29) | +4.9 ps at FF (r30) | sign-off slack |
-| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.046 ns (r29) | 8 of 8, worst +0.061 ns (r30) | `make loops-routed` |
-| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`); no block-change loss | 1,803 MB/s at the bench, 1,800.1 MB/s at the coders, 0 cycles lost (r29) | 901 MB/s, 0 cycles lost (r30) | sign-off goals, `tests/coded_rate` |
-| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 85,465 at synthesis, 85,664 placed, 2.0% over the estimate (r29) | 43,555 at synthesis, 44,101 placed (r30) | sign-off size |
-| Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.23% today (r29) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.09% today (r30) | sign-off goals, floorplan check |
-| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 3.5, 2.7 and 2.1 ps (r29) | 18.5, 14.6 and 12.7 ps, `cfg_clk` early (r30), open | routed clock report |
-| Power | estimate on the workload | 88.3 mW (r29) | 44.6 mW (r30) | sign-off power |
-| SLVT share | at most 25% | 0.23% (r29) | 0.29% (r30) | `make vt-share` |
-| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r29) | 8 chains, 10 latches, tracer and shift pass (r30) | own checks |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (r32) | SIGNOFF PASS, 28 checks (r33) | sign-off |
+| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.0 ps (r32) | +15.3 ps (r33) | sign-off slack |
+| Hold | non-negative at SS, TT and FF | +5.2 ps at FF (r32) | +3.8 ps at FF (r33) | sign-off slack |
+| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.035 ns (r32) | 8 of 8, worst +0.015 ns (r33) | `make loops-routed` |
+| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r32); 1,800.1 MB/s at the coders on the workload; 149 cycles lost per lane on a 65,536-byte letter block followed by random blocks, a listed miss (r34) | 901 MB/s, 0 cycles lost per block change (r33); 57 cycles lost on the letter stream, a listed miss (r34) | sign-off goals, `tests/coded_rate` |
+| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 86,987 at synthesis, 83,480 placed, 3.6% over the estimate at synthesis (r32) | 44,872 at synthesis, 43,174 placed (r33) | sign-off size |
+| Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.73% today (r32) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.97% today (r33) | sign-off goals, floorplan check |
+| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 1.1, 0.8 and 1.4 ps (r32) | 15.8, 11.7 and 9.7 ps, `cfg_clk` early (r33), open | routed clock report |
+| Power | estimate on the workload | 88.6 mW (r32) | 44.7 mW (r33) | sign-off power |
+| SLVT share | at most 25% | 0.34% (r32) | 0.20% (r33) | `make vt-share` |
+| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r32) | 8 chains, 10 latches, tracer and shift pass (r33) | own checks |
 
-The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21),
-a recorded RTL change made after the freeze for the coded rate. The 53% sized each outline, and the outlines stay
-fixed because their LEF views are the chip's contract. Nothing here meets 53% today.
+The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21)
+and its drain registers (r32), recorded RTL changes made after the freeze. The 53% sized each outline, and the
+outlines stay fixed because their LEF views are the chip's contract. Nothing here meets 53% today.
 
 ## Releases
 
@@ -69,25 +70,47 @@ Closed:
 - RTL of both levels from one source, C reference model, bench, constraints for the `func` and `shift` modes, the
   flow from synthesis to GDS, ECO and hand-off views, and the sign-off configuration of each level.
 - Releases 1.0 to 1.1.1 of `ace`, each signed off by a clean run, and release 2.0 of both levels from clean runs of
-  one commit (r29, r30), with the views of `ace2` (the view slack passes at SS, TT and FF) and its integration notes.
-- A clean `ace2` run with its release bars took 2 h 43 min at 11 threads (r29), inside the 4 h 30 min asked.
+  one commit (r29, r30).
+- The port repairs of r32 to r34, each with a test that fails on the release 2.0 RTL and passes now: TKEEP = 0 TLAST
+  beats cost no cycle (`tests/coded_rate`: 0 lost on every such case, 299 lost on `tlast_empty` before), a block
+  accepted after the config reset takes effect uses order-0 (`tests/config_reset`), and the pending-run drain cut the
+  loss on the letter stream from 328 to 57 cycles (`ace`) and 149 per lane (`ace2`).
+- Liberty views of the shift mode at SS, TT and FF (`ace_shift_<corner>.lib`) beside the func ones; a view session
+  fails when a shift view lacks the scan arcs (r32: 17 scan pins, no arc missing at any corner).
+- The loop report fails on any negative loop slack, and its self-test shows it failing at a 400 ps clock.
 - The floorplan check holds each level to its frozen outline and prints the utilization as a figure.
-- The surviving control mutant of `ace2` (run r20) is proved unable to change an output (`make mutant-proof`).
-- The ECO takes every new cell's pin access from a placed twin, so its router runs no pin access (r29, r30).
+- The ECO takes every new cell's pin access from a placed twin, so its router runs no pin access.
+- Mutants: `ace2` 30 of 30 and 19 of 20 in control logic, `ace` 30 of 30 and 19 of 20 (r32, r33). The new case
+  `tlast_late_long` killed `ace2`'s feed survivor (r34). `ace`'s survivor is proved unable to change an output
+  (`make mutant-proof`).
 - Own checks, each seen to fail on a bad input: floorplan and outline, chain tracer and shift simulation,
   four-state reset, Vt share, loop report, view slack, LEF coverage, pin slots, random-start runs, coded rate,
   queue model and records, mutant proof.
 
 Open:
 
+- One byte per cycle per lane is not met when a substream holds a long run of pending 0xFF bytes: a 65,536-byte
+  block of lowercase letters followed by random blocks loses 57 cycles on `ace` and 149 on each lane of `ace2` at
+  the coders (r34), because the run leaves through the shared 64-bit output while the next block's records fill the
+  queue of six. The ACE encoder interface, section Throughput, states the run length under which the rate holds
+  (256 bytes with one lane, 112 with two); no queue of practical depth removes the loss (about 14 records on `ace`
+  and 32 on `ace2` would). Listed in `tb/pending` as `coded_rate`.
+- `ace2`'s control mutant 99 survives: a packer that spends an idle drain cycle after each record without a run.
+  It changes only the cycle of beats on `m_axis` (1,518 to 2,874 beats moved on four rate cases in a copy with the
+  change in all packers, r34), and no bench checks the cycle of each output beat against a model.
+- `ace2`'s short-block figure at the bench fell from 991 MB/s (r29) to 954 MB/s (r32); the goal of that figure is
+  not set, and the cause was not traced.
+- `ace`'s `cfg_clk` arrives 15.8, 11.7 and 9.7 ps before `clk` at SS, TT and FF on its extracted layout (r33), over
+  the 10 ps asked at SS and TT. The clock tree stage overestimates the capacitance of long clock wires, and
+  `cfg_clk`'s delay chain has more of them than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Paths between the
+  clocks keep +22.3 ps of hold at FF (r33). A trial solving the balance on extracted clock RC cut the routed gap to
+  11.9 ps at SS only, and was not adopted (r31).
+- `ace`'s setup slack fell from +36.5 ps (r30) to +15.3 ps (r33), on a level 6 coder path, and its worst decision
+  loop from +0.061 to +0.015 ns; both are met, and the cause was not traced.
 - On `ace`, random start 2 leaves every packer check true before the first reset, so the gating of those checks is
   exercised from start 1 only; the self-test requires one of the two starts to catch the ungated copy (r28).
-- `ace`'s `cfg_clk` arrives 12.7 to 18.5 ps before `clk` on its extracted layout (r30), over the 10 ps asked. The
-  clock tree stage overestimates the capacitance of long clock wires, and `cfg_clk`'s delay chain has more of them
-  than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Hold between the clocks keeps +18.4 ps at FF (r30). A trial
-  solving the balance on extracted clock RC cut the routed gap to 11.9 ps at SS only, and was not adopted (r31).
-- The ECO's router walks every routing window of the block in each iteration, so it takes 18.7 min on `ace2` at 11
-  threads for 110 new cells (r29).
+- The ECO's router walks every routing window of the block in each iteration (54.0 min for `ace2`'s ECO stage at 10
+  threads, r32).
 - Timing and power through the register files rest on their typical-only Liberty and stated power, so they are
   estimates. The GDS has no layout for the register files; DRC and LVS take them as their LEF pins.
 
@@ -107,9 +130,9 @@ the flow through global placement, early sign-off, the floorplan check and the s
 | --- | --- |
 | `make signoff`, `make ace2-signoff` | every stage to GDS, ECO and views, then `signoff run signoff/LEVEL.toml` beside the own checks; `THREADS` and `CPUS` pin the run, `SIGNOFF_FLAGS=--record` records the figures |
 | `make own-checks` | the project's own checks on the final design |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode in `build/LEVEL/views/` |
+| `make views` | GDS, LEF, Liberty of the func and shift modes at SS, TT and FF, netlist, SPEF and SDC per mode in `build/LEVEL/views/` |
 | `make ace2-TARGET` | any target for `ace2` in `build/ace2/` |
-| `make loops-routed` | worst setup slack of each decision loop at SS on the extracted layout |
+| `make loops-routed` | worst setup slack of each decision loop at SS on the extracted layout; fails on a negative one |
 | `make mutant-proof` | formal proof that the packer's surviving mutant cannot change an output |
 | `make -C model test` | the C reference model's round-trip test |
 

@@ -34,12 +34,12 @@ Each figure names its run: r32 (`ace2`) and r33 (`ace`) are the layout runs of t
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (r32) | SIGNOFF PASS, 28 checks (r33) | sign-off |
+| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r32); release bars not run on this build (release 2.0: PASS, r29) | SIGNOFF PASS, 28 checks (r33); release bars not run on this build (release 2.0: PASS, r30) | sign-off |
 | Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.0 ps (r32) | +15.3 ps (r33) | sign-off slack |
 | Hold | non-negative at SS, TT and FF | +5.2 ps at FF (r32) | +3.8 ps at FF (r33) | sign-off slack |
 | Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.035 ns (r32) | 8 of 8, worst +0.015 ns (r33) | `make loops-routed` |
 | Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r32); 1,800.1 MB/s at the coders on the workload; 149 cycles lost per lane on a 65,536-byte letter block followed by random blocks, a listed miss (r34) | 901 MB/s, 0 cycles lost per block change (r33); 57 cycles lost on the letter stream, a listed miss (r34) | sign-off goals, `tests/coded_rate` |
-| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 86,987 at synthesis, 83,480 placed, 3.6% over the estimate at synthesis (r32) | 44,872 at synthesis, 43,174 placed (r33) | sign-off size |
+| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 86,987 at synthesis (3.6% over the estimate), 83,480 at placement, 80,970 at sign-off without buffers and ties (r32) | 44,872 at synthesis, 43,174 at placement, 41,765 at sign-off without buffers and ties (r33) | sign-off size |
 | Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.73% today (r32) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.97% today (r33) | sign-off goals, floorplan check |
 | `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 1.1, 0.8 and 1.4 ps (r32) | 15.8, 11.7 and 9.7 ps, `cfg_clk` early (r33), open | routed clock report |
 | Power | estimate on the workload | 88.6 mW (r32) | 44.7 mW (r33) | sign-off power |

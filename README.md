@@ -124,7 +124,7 @@ with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, a 
 
 The test command is `make ci`, which `.ci/run` calls. It runs `ace` on CPUs 0-6 and `ace2` on CPUs 7-14 side by side:
 the bench, mutants and coverage of `ace`, the bench, coded rate, queue tests and mutant proof of `ace2`, and for each
-the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 305f3f7 passed in 23 min 55 s with an empty HOME, beside no other run (later commits change only documents and run records).
+the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 67d52ed passed in 41 min 28 s with an empty HOME, beside the end of the sign-off runs of r32 and r33 and their release bars (later commits change only documents and run records); on commit 305f3f7, beside no other run, it took 23 min 55 s.
 
 | Command | What it does |
 | --- | --- |

@@ -11,7 +11,7 @@ r21). Runs r24, r27 and r30 are ``ace`` with that queue. Release 2.0 is commit 4
 (``ace``) and run r29 (``ace2``), each giving SIGNOFF PASS and release SIGNOFF PASS. Runs r32 (``ace2``) and r33
 (``ace``) are the clean builds of the port repairs after release 2.0 (mask drain of the release queues, TKEEP = 0
 TLAST beats without a lost cycle, CTRL under the config reset, shift-mode Liberty views), signed off at commit
-67d52ed without the release bars.
+67d52ed, each giving SIGNOFF PASS and release SIGNOFF PASS.
 Coordinates are in um from the die's lower left corner.
 
 Outline
@@ -361,7 +361,7 @@ west-edge pin order are those of ``ace``, and ``m_axis_tid`` carries the lane. B
 ``ace`` (LEF macro, Liberty cell and netlist module), so a chip library holds one of the two, or renames one when both
 are used. Figures below name their run. r29 is the release run of ``ace2`` for release 2.0: a clean ``make
 ace2-signoff`` of commit 4e89a1a and the release bars on its build, both SIGNOFF PASS. r32 is the clean build of
-the port repairs: ``make ace2-signoff`` of commit 67d52ed, SIGNOFF PASS.
+the port repairs: ``make ace2-signoff`` of commit 67d52ed and the release bars on its build, both SIGNOFF PASS.
 
 Outline and power
 ~~~~~~~~~~~~~~~~~

@@ -125,15 +125,18 @@ Both started at 10:03 UTC. When the views stage had ended (13:49 and 14:07), eac
 bench and documents. No flow stage's input changed, and neither sign-off log shows a changed stamp, so the sign-off
 command and the own checks ran at 67d52ed on builds whose every stage ran from the same content. A watcher paused
 ``ace``'s run while the machine had under 3 GB free: once, from 13:16:57 to 13:36:19 (19.4 min, in ``ace``'s ECO
-while ``ace2``'s ECO router peaked at 29.7 GB). A pause changes no result. The release bars were not part of these
-runs.
+while ``ace2``'s ECO router peaked at 29.7 GB). A pause changes no result. After sign-off each clone ran
+``signoff run signoff/LEVEL.toml --release -j THREADS`` with its own ``--out``.
 
 Verdicts
 ~~~~~~~~
 
 Both ``make LEVEL-signoff`` runs exited 0: SIGNOFF PASS with 28 checks passed (not applicable: lock, because no lock
 lies beside the clone; frozen, antenna, levels, faults, record) and every own check passing. ``--record`` wrote new
-figures to ``runs/signoff.csv`` (copied into the repository from the clones).
+figures to ``runs/signoff.csv`` (copied into the repository from the clones). The release bars then gave SIGNOFF PASS
+on both (29 passed, record 22 of 22 on ``ace2`` and 21 of 21 on ``ace``; not applicable: lock, frozen, antenna,
+levels, faults), in 28.3 min (``ace2``, 14:53 to 15:22) and 34.3 min (``ace``, 14:50 to 15:25), beside a ``.ci/run``
+of 67d52ed, which passed in 41 min 28 s.
 
 Figures
 ~~~~~~~

@@ -359,7 +359,7 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - r31-cfg-clk-trial
    * - r32, ``ace2`` after the port repairs, clean clone
      - 08c350f, signed off at 67d52ed
-     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check, release (SIGNOFF PASS)
      - +23.0
      - 0
      - +5.2 (FF)
@@ -369,7 +369,7 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      - r32-r34-port-repairs
    * - r33, ``ace`` after the port repairs, clean clone
      - 08c350f, signed off at 67d52ed
-     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check, release (SIGNOFF PASS)
      - +15.3
      - 0
      - +3.8 (FF)

@@ -25,8 +25,8 @@ TLAST beat queued behind a block's last byte costs no cycle, CTRL's order bits r
 config reset takes effect, the hand-off views add Liberty models of the shift mode at SS, TT and FF, and the loop
 report fails on a negative loop slack. Both levels were laid out again from clean clones of commit 08c350f and
 signed off at commit 67d52ed, which changes only tests, their sign-off runs and documents (no stage stamp changed):
-r32 (`ace2`) and r33 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the lock beside it) with every own check passing. The release bars were not
-run on these builds. Later commits change documents and run records only.
+r32 (`ace2`) and r33 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the lock beside it) with every own check passing, and `signoff run --release` on each build gave SIGNOFF PASS (29 checks, record 22 of 22
+and 21 of 21). Later commits change documents and run records only. No release number was given to these builds.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Each figure names its run: r32 (`ace2`) and r33 (`ace`) are the layout runs of t
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r32); release bars not run on this build (release 2.0: PASS, r29) | SIGNOFF PASS, 28 checks (r33); release bars not run on this build (release 2.0: PASS, r30) | sign-off |
+| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r32) | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r33) | sign-off |
 | Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.0 ps (r32) | +15.3 ps (r33) | sign-off slack |
 | Hold | non-negative at SS, TT and FF | +5.2 ps at FF (r32) | +3.8 ps at FF (r33) | sign-off slack |
 | Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.035 ns (r32) | 8 of 8, worst +0.015 ns (r33) | `make loops-routed` |

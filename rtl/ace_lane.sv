@@ -115,6 +115,7 @@ module ace_lane (
   logic [2:0] shift [8];
   logic [4:0] bits  [8];
   logic [8:0] low   [8];
+  logic       settled [8];
 
   ace_level_flop #(.LEVEL(0)) u_level0 (
     .clk        (level_clk[0]),
@@ -125,7 +126,8 @@ module ace_lane (
     .carry_q    (carry[0]),
     .shift_q    (shift[0]),
     .bits_q     (bits[0]),
-    .low_q      (low[0])
+    .low_q      (low[0]),
+    .settled    (settled[0])
   );
 
   ace_level_flop #(.LEVEL(1)) u_level1 (
@@ -137,7 +139,8 @@ module ace_lane (
     .carry_q    (carry[1]),
     .shift_q    (shift[1]),
     .bits_q     (bits[1]),
-    .low_q      (low[1])
+    .low_q      (low[1]),
+    .settled    (settled[1])
   );
 
   ace_level_flop #(.LEVEL(2)) u_level2 (
@@ -149,7 +152,8 @@ module ace_lane (
     .carry_q    (carry[2]),
     .shift_q    (shift[2]),
     .bits_q     (bits[2]),
-    .low_q      (low[2])
+    .low_q      (low[2]),
+    .settled    (settled[2])
   );
 
   ace_level_flop #(.LEVEL(3)) u_level3 (
@@ -161,7 +165,8 @@ module ace_lane (
     .carry_q    (carry[3]),
     .shift_q    (shift[3]),
     .bits_q     (bits[3]),
-    .low_q      (low[3])
+    .low_q      (low[3]),
+    .settled    (settled[3])
   );
 
   // LEVELS 4 TO 7
@@ -188,7 +193,8 @@ module ace_lane (
     .carry_q     (carry[4]),
     .shift_q     (shift[4]),
     .bits_q      (bits[4]),
-    .low_q       (low[4])
+    .low_q       (low[4]),
+    .settled     (settled[4])
   );
 
   ace_level_ram #(.LEVEL(5), .SLOTS(2), .DEPTH(64), .WIDTH(64)) u_level5 (
@@ -214,7 +220,8 @@ module ace_lane (
     .carry_q     (carry[5]),
     .shift_q     (shift[5]),
     .bits_q      (bits[5]),
-    .low_q       (low[5])
+    .low_q       (low[5]),
+    .settled     (settled[5])
   );
 
   ace_level_ram #(.LEVEL(6), .SLOTS(4), .DEPTH(64), .WIDTH(64)) u_level6 (
@@ -240,7 +247,8 @@ module ace_lane (
     .carry_q     (carry[6]),
     .shift_q     (shift[6]),
     .bits_q      (bits[6]),
-    .low_q       (low[6])
+    .low_q       (low[6]),
+    .settled     (settled[6])
   );
 
   ace_level_ram #(.LEVEL(7), .SLOTS(4), .DEPTH(128), .WIDTH(64)) u_level7 (
@@ -266,7 +274,8 @@ module ace_lane (
     .carry_q     (carry[7]),
     .shift_q     (shift[7]),
     .bits_q      (bits[7]),
-    .low_q       (low[7])
+    .low_q       (low[7]),
+    .settled     (settled[7])
   );
 
   // SUBSTREAMS
@@ -302,6 +311,7 @@ module ace_lane (
       .shift         (shift[level]),
       .bits          (bits[level]),
       .low           (low[level]),
+      .settled       (settled[level]),
       .byte_valid    (byte_valid),
       .byte_data     (byte_data),
       .byte_last     (byte_last),

@@ -12,7 +12,8 @@ module ace_level_flop #(
   output logic       carry_q,
   output logic [2:0] shift_q,
   output logic [4:0] bits_q,
-  (* keep *) output logic [8:0] low_q     // keeps its name through synthesis for loop timing
+  (* keep *) output logic [8:0] low_q,    // keeps its name through synthesis for loop timing
+  output logic       settled         // no later carry reaches the bits emitted so far
 );
 
   localparam int NODES     = 4 << LEVEL;
@@ -85,6 +86,10 @@ module ace_level_flop #(
     .bits_out        (bits),
     .probability_out (probability_next)
   );
+
+  // The interval after the last decision ends at or below the carry boundary
+  // above low, and later intervals lie inside it.
+  assign settled = ({1'b0, low_q} + {1'b0, range_q}) <= 10'd512;
 
   // STATE UPDATE
   always_ff @(posedge clk) begin

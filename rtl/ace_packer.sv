@@ -12,6 +12,7 @@ module ace_packer (
   input  logic [2:0] shift,
   input  logic [4:0] bits,
   input  logic [8:0] low,
+  input  logic       settled,
 
   output logic       byte_valid,
   output logic [7:0] byte_data,
@@ -69,6 +70,7 @@ module ace_packer (
   logic        cache_kept;
   logic        run_grow;
   logic        byte_release;
+  logic        settle_release;
   logic [7:0]  cache_next;
   logic        cache_valid_next;
   logic [15:0] pending_next;
@@ -78,6 +80,11 @@ module ace_packer (
   assign byte_release     = byte_done & cache_kept & (completed != 8'hFF);
   assign cache_next       = (byte_done & ~run_grow) ? completed : cache_q;
   assign cache_valid_next = byte_done | cache_kept;
+
+  // A settled decision leaves no carry that could reach the cache or the run,
+  // so they leave now, with the byte completed in this cycle, instead of
+  // waiting for the next byte other than 0xFF.
+  assign settle_release = decision & settled & ~flush & cache_valid_next & ~carry_release & ~byte_release;
 
   always_comb begin
     if (carry_release | byte_release) begin
@@ -108,8 +115,8 @@ module ace_packer (
     end else if (advance & w1_valid) begin
       partial_q       <= flush ? 8'd0 : partial_next;
       partial_count_q <= flush ? 3'd0 : partial_count_next;
-      cache_valid_q   <= ~flush & cache_valid_next;
-      pending_q       <= flush ? 16'd0 : pending_next;
+      cache_valid_q   <= ~flush & ~settle_release & cache_valid_next;
+      pending_q       <= (flush | settle_release) ? 16'd0 : pending_next;
     end
   end
 
@@ -147,7 +154,8 @@ module ace_packer (
   end
 
   // RELEASE RECORDS
-  // A record is a first byte and a run of 0xFF or 0x00 bytes. The closing
+  // A record is a first byte and a run of 0xFF or 0x00 bytes. A packer pushes
+  // at most one record per decision, and the flush two in W2. The closing
   // record of a block holds the two flush bytes, the second one in the
   // length field, because its run is always that single byte.
   logic        release_valid;
@@ -160,8 +168,8 @@ module ace_packer (
   logic        push_first_last;
   logic [1:0]  push_count;
 
-  assign release_valid = carry_release | byte_release;
-  assign release_first = carry_release ? cache_q + 8'd1 : cache_q;
+  assign release_valid = carry_release | byte_release | settle_release;
+  assign release_first = carry_release ? cache_q + 8'd1 : (settle_release ? cache_next : cache_q);
 
   always_comb begin
     if (flush_q & tail_valid_q) begin
@@ -177,7 +185,7 @@ module ace_packer (
     end else begin
       push_first_data   = release_first;
       push_first_ones   = ~carry_release;
-      push_first_length = pending_q;
+      push_first_length = settle_release ? pending_next : pending_q;
       push_first_last   = 1'b0;
     end
   end
@@ -306,7 +314,8 @@ module ace_packer (
 
   // CHECKS
   // A flush in W2 meets only the next block's first byte in W1, which never
-  // releases, and a carry out of the partial byte always finds a full cache.
+  // releases, and a carry out of the partial byte always finds a full cache
+  // below 0xFF, also after a settled release emptied it.
   // A run in the drain always ends above the fill level of the staging beat.
   // The flops can start at any value and rst reaches the lane a few edges
   // after rst_n, so nothing is checked before the first rst.
@@ -322,7 +331,7 @@ module ace_packer (
   always @(posedge clk) begin
     if (reset_seen & ~rst) begin
       assert (~advance | ~(flush_q & release_valid));
-      assert (~advance | ~carry_release | cache_valid_q);
+      assert (~advance | ~carry_release | (cache_valid_q & (cache_q != 8'hFF)));
       assert (count_next <= 3'(DEPTH));
       assert (~run_valid | (run_stop > {1'b0, fill}));
     end

@@ -38,6 +38,7 @@ module ace_packer (
   logic [15:0] pending_q;
 
   logic        decision;
+  logic        flush;
   logic        carry_in;
   logic [8:0]  carry_sum;
   logic        carry_release;
@@ -52,6 +53,7 @@ module ace_packer (
   logic [2:0]  partial_count_next;
 
   assign decision        = w1_valid & ~w1_nobyte;
+  assign flush           = w1_valid & w1_last;
   assign carry_in        = decision & carry;
   assign carry_sum       = {1'b0, partial_q} + (9'h100 >> partial_count_q);
   assign carry_release   = carry_in & carry_sum[8];
@@ -98,11 +100,9 @@ module ace_packer (
 
   // FLUSH
   // Nine bits of low, then zeros up to the byte boundary, always give two bytes.
-  logic        flush;
   logic [8:0]  flush_low;
   logic [15:0] flush_window;
 
-  assign flush        = w1_valid & w1_last;
   assign flush_low    = (w1_nobyte & w1_first) ? 9'd0 : low;
   assign flush_window = {partial_next, 8'd0} | ({flush_low, 7'd0} >> partial_count_next);
 

@@ -216,15 +216,15 @@ coded-rate:
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/coded_rate/run.sh 2>&1 | tee $(LOGS)/coded_rate.log
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/coded_rate/run.sh --selftest 2>&1 | tee $(LOGS)/coded_rate_selftest.log
 
-# The release queue's figures from the cycle model. The self-test runs four records, which must show the one stall
-# of the RTL of run r20 on the workload.
+# The release queue's figures from the cycle model. The self-test must show the RTL's stalls on the straddle stream,
+# on one lane and on both, cycle for cycle.
 queue-model:
 	@mkdir -p $(LOGS)
 	taskset -c $(CPUS) tests/queue_model/run.sh 2>&1 | tee $(LOGS)/queue_model.log
 	taskset -c $(CPUS) tests/queue_model/run.sh --selftest 2>&1 | tee $(LOGS)/queue_model_selftest.log
 
-# Every substream of both lanes must release carries over a pending run, on a case found with the C model, and a
-# packer whose queue entries take a new ones bit on every cycle must fail it.
+# Every substream of both lanes must push carry releases and settled releases over a pending run, on a case found
+# with the C model, and a packer whose queue entries take a new ones bit on every cycle must fail it.
 queue-records:
 	@mkdir -p $(LOGS)
 	THREADS=$(THREADS) taskset -c $(CPUS) tests/queue_records/run.sh 2>&1 | tee $(LOGS)/queue_records.log

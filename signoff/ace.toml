@@ -46,11 +46,14 @@ plusargs = ["+verilator+rand+reset+2 +verilator+seed+1 +test=ctrl_order", "+veri
 # Its second run sends 69,360 bytes per lane in blocks closed by TKEEP = 0 TLAST beats, one kept byte per beat with
 # an idle cycle after each beat, so each block ends on its own end token and a byte count that such a token fails to
 # restart splits a block.
+# Its third run sends 16,384 bytes of 0xFF and then random blocks, and fails on any cycle lost between the first
+# and the last accepted beat, so a packer that keeps its settled 0xFF bytes until the flush is caught.
 [[extra_bench]]
 top = "ace_rate_tb"
 files = ["tests/coded_rate/ace_rate_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=tlast_empty_uniform +max_lost=0", "+case=tlast_late_long +beat_bytes=1 +gap_every=1"]
+plusargs = ["+case=tlast_empty_uniform +max_lost=0", "+case=tlast_late_long +beat_bytes=1 +gap_every=1",
+            "+case=ones_16k_then_random +beat_bytes=1 +max_span_lost=0"]
 
 [[rebuilt]]
 committed = "views/ace.lef"

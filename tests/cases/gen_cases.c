@@ -17,7 +17,7 @@ enum {
     KIND_END = 15
 };
 
-enum { FORMULA_RUNS = 0, FORMULA_RANDOM = 1, FORMULA_TEXT = 2, FORMULA_LETTERS = 3 };
+enum { FORMULA_RUNS = 0, FORMULA_RANDOM = 1, FORMULA_TEXT = 2, FORMULA_LETTERS = 3, FORMULA_ONES = 4, FORMULA_DNA = 5 };
 
 typedef struct {
     uint32_t high;  /* bits 95:64 */
@@ -75,6 +75,8 @@ static uint32_t mix(uint32_t seed, uint32_t index)
 
 static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
 {
+    static const uint8_t bases[] = {0x61, 0x63, 0x67, 0x74};
+
     switch (formula) {
     case FORMULA_RUNS:
         return (uint8_t)((index & 63) == 63 ? 0x62 + (index >> 6) % 5 : 0x61);
@@ -82,6 +84,10 @@ static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
         return (uint8_t)(mix(seed, index) >> 24);
     case FORMULA_LETTERS:
         return (uint8_t)(0x61 + mix(seed, index) % 26);
+    case FORMULA_ONES:
+        return 0xFF;
+    case FORMULA_DNA:
+        return bases[mix(seed, index) >> 30];
     default:
         return (uint8_t)(0x60 | mix(seed, index) >> 28);
     }
@@ -1057,23 +1063,117 @@ static void case_empty_burst(void)
 /* ==== RATE CASES ==== */
 
 /* Rate cases hold one order, and lane 1 repeats lane 0 where both lanes are used. */
-static void case_letters_then_random(void)
+static void case_head_then_random(const char *name, unsigned formula, uint32_t head_bytes)
 {
     ace_statistics statistics;
     int lane;
 
-    case_open("letters_then_random");
+    case_open(name);
     ace_statistics_clear();
     for (lane = 0; lane < 2; lane++) {
         int block_index;
 
-        add_pattern_block(lane, 0, FORMULA_LETTERS, 7, ACE_BLOCK_MAX / 8);
+        add_pattern_block(lane, 0, formula, 7, head_bytes / 8);
         for (block_index = 0; block_index < 4; block_index++)
             add_pattern_block(lane, 0, FORMULA_RANDOM, 8 + block_index, 2048 / 8);
     }
     case_close();
     ace_statistics_read(&statistics);
-    printf("letters_then_random: longest pending run %u bytes\n", statistics.pending_max);
+    printf("%s: longest pending run %u bytes\n", name, statistics.pending_max);
+}
+
+/* The model's interval of one level, without its output */
+typedef struct {
+    unsigned range;
+    unsigned low;
+} interval;
+
+static unsigned interval_bound(const interval *coder, unsigned probability)
+{
+    unsigned p5 = probability >> 7 ? probability >> 7 : 1;
+
+    return (coder->range >> 5) * p5;
+}
+
+static void interval_code(interval *coder, uint16_t *probability, unsigned bit)
+{
+    unsigned bound = interval_bound(coder, *probability);
+
+    if (bit) {
+        coder->low += bound;
+        coder->range -= bound;
+        *probability -= *probability >> 5;
+    } else {
+        coder->range = bound;
+        *probability += (4096 - *probability) >> 5;
+    }
+    coder->low &= 511;
+    while (!(coder->range & 256)) {
+        coder->range <<= 1;
+        coder->low = coder->low << 1 & 511;
+    }
+}
+
+/* Order-0 bytes whose bit at each level keeps that level's interval across the carry boundary (low < 512 < low +
+   range) once it gets there, so every byte the level completes is 0xFF and none can leave early. A level leaves the
+   boundary only when low + bound is exactly 512. Bits of a level off the boundary come from the random formula. */
+static void fill_straddle(uint8_t *bytes, size_t count, unsigned seed, size_t straddled[ACE_LEVELS])
+{
+    static uint16_t probability[ACE_LEVELS][1 << (ACE_LEVELS - 1)];
+    interval coders[ACE_LEVELS];
+    size_t index;
+    int level;
+
+    for (level = 0; level < ACE_LEVELS; level++) {
+        coders[level].range = 511;
+        coders[level].low = 0;
+        straddled[level] = 0;
+        for (index = 0; index < (1u << level); index++)
+            probability[level][index] = 2048;
+    }
+    for (index = 0; index < count; index++) {
+        unsigned random = formula_byte(FORMULA_RANDOM, seed, (uint32_t)index);
+        unsigned value = 0;
+
+        for (level = 0; level < ACE_LEVELS; level++) {
+            interval *coder = &coders[level];
+            uint16_t *node = &probability[level][value];
+            unsigned bit = random >> (7 - level) & 1;
+
+            if (coder->low + coder->range > 512) {
+                bit = coder->low + interval_bound(coder, *node) < 512;
+                straddled[level]++;
+            }
+            interval_code(coder, node, bit);
+            value = value << 1 | bit;
+        }
+        bytes[index] = (uint8_t)value;
+    }
+}
+
+/* No formula makes the straddling bytes, so the head block goes out as full beats. */
+static void case_straddle_then_random(void)
+{
+    const size_t head_bytes = 16384;
+    size_t straddled[ACE_LEVELS];
+    ace_statistics statistics;
+    int lane;
+
+    fill_straddle(scratch, head_bytes, 7, straddled);
+    case_open("straddle_then_random");
+    rng_seed(171);
+    ace_statistics_clear();
+    for (lane = 0; lane < 2; lane++) {
+        int block_index;
+
+        add_block(lane, 0, scratch, head_bytes, KEEP_FULL, 0, 0);
+        for (block_index = 0; block_index < 4; block_index++)
+            add_pattern_block(lane, 0, FORMULA_RANDOM, 8 + block_index, 2048 / 8);
+    }
+    case_close();
+    ace_statistics_read(&statistics);
+    printf("straddle_then_random: longest pending run %u bytes, level 0 straddles on %zu of %zu bytes\n",
+           statistics.pending_max, straddled[0], head_bytes);
 }
 
 /* Random blocks of whole beats, each from its own stretch of the random formula. */
@@ -1265,7 +1365,11 @@ int main(void)
     case_reset_sweep();
     case_reset_order();
     case_empty_burst();
-    case_letters_then_random();
+    case_head_then_random("letters_then_random", FORMULA_LETTERS, ACE_BLOCK_MAX);
+    case_head_then_random("ones_16k_then_random", FORMULA_ONES, 16384);
+    case_head_then_random("ones_64k_then_random", FORMULA_ONES, ACE_BLOCK_MAX);
+    case_head_then_random("dna_then_random", FORMULA_DNA, ACE_BLOCK_MAX);
+    case_straddle_then_random();
     case_tlast_empty();
     case_tlast_empty_sparse();
     case_config_reset_order();

@@ -141,6 +141,8 @@ module ace_rate_tb;
         return 8'(32'h62 + (index >> 6) % 5);
       return 8'h61;
     end
+    if (formula == 4)
+      return 8'hFF;
     h = index * 32'h9E37_79B1 + key * 32'h7F4A_7C15;
     h = h ^ (h >> 15);
     h = h * 32'h85EB_CA77;
@@ -151,6 +153,13 @@ module ace_rate_tb;
       return h[31:24];
     if (formula == 3)
       return 8'(32'h61 + h % 26);
+    if (formula == 5)
+      case (h[31:30])
+        2'd0: return 8'h61;
+        2'd1: return 8'h63;
+        2'd2: return 8'h67;
+        default: return 8'h74;
+      endcase
     return {4'h6, h[31:28]};
   endfunction
 
@@ -396,6 +405,33 @@ module ace_rate_tb;
     end
   endtask
 
+  // WHOLE-CASE LOSS
+  // Lost cycles over the whole case are the cycles from the first to the last accepted beat on any lane, less the
+  // kept bytes accepted on the busiest lane. Unlike check_lost it needs no blocks of one shape.
+  task automatic check_span_lost(input int max_span_lost);
+    longint first;
+    longint last;
+    longint bytes;
+    longint lost;
+    first = accept_first[0];
+    last = accept_last[0];
+    bytes = accepted_bytes[0];
+    for (int lane = 1; lane < lanes; lane++) begin
+      if (accept_first[lane] < first)
+        first = accept_first[lane];
+      if (accept_last[lane] > last)
+        last = accept_last[lane];
+      if (accepted_bytes[lane] > bytes)
+        bytes = accepted_bytes[lane];
+    end
+    lost = last - first + 1 - bytes;
+    $display("SPAN %0d cycles lost from cycle %0d to %0d, %0d bytes on the busiest lane", lost, first, last, bytes);
+    if (bytes == 0 || lost < 0)
+      fail($sformatf("%0d lost cycles on %0d bytes, the span count is broken", lost, bytes));
+    else if (lost > max_span_lost)
+      fail($sformatf("%0d cycles lost over the case, at most %0d allowed", lost, max_span_lost));
+  endtask
+
   // A gap of one idle cycle after every gap_every beats, for the self-test of the rate check and for cases that need
   // the lane's FIFO empty behind a beat (tlast_late_long on one lane).
   task automatic send_all(input int gap_every);
@@ -477,6 +513,7 @@ module ace_rate_tb;
     logic [31:0] data;
     int gap_every;
     int max_lost;
+    int max_span_lost;
     failed = 0;
     held_off = 0;
     open_shape = '{"", ""};
@@ -516,10 +553,12 @@ module ace_rate_tb;
       gap_every = 0;
     if (!$value$plusargs("max_lost=%d", max_lost))
       max_lost = -1;
+    if (!$value$plusargs("max_span_lost=%d", max_span_lost))
+      max_span_lost = -1;
     if (!(beat_bytes inside {[1:8]}))
       fail($sformatf("beat_bytes %0d is not 1 to 8", beat_bytes));
-    if (max_lost >= 0 && gap_every > 0)
-      fail("+max_lost needs the port held busy, so no +gap_every");
+    if ((max_lost >= 0 || max_span_lost >= 0) && gap_every > 0)
+      fail("+max_lost and +max_span_lost need the port held busy, so no +gap_every");
     repeat (10) @(posedge clk);
     @(negedge clk);
     rst_n = 1;
@@ -549,6 +588,8 @@ module ace_rate_tb;
     for (int lane = 0; lane < lanes; lane++)
       $display("INPUT lane %0d first %0d last %0d bytes %0d", lane, accept_first[lane], accept_last[lane],
                accepted_bytes[lane]);
+    if (max_span_lost >= 0)
+      check_span_lost(max_span_lost);
     if (!failed) begin
       $display("%0d output beats match the model", output_beats);
       $display("BENCH PASS");

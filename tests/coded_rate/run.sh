@@ -293,13 +293,17 @@ missed=0
 ran=
 
 # RATE CASES
-# A pending run of 359 bytes in a block of lowercase letters, then random
-# blocks. Blocks closed by a TKEEP = 0 beat with TLAST, after full beats, after
-# single 8-byte beats, after beats of one kept byte on average, and after a
-# 65,536-byte split, where the lane absorbs the beat. The same blocks with TLAST
-# on their last data beat show the rate without the empty beat. Where every
-# block has one shape, the rate bench also counts lost cycles at the port and
-# fails on any (+max_lost=0).
+# A head block, then random blocks. The bit stays 1 at levels 1 and 2 of
+# lowercase letters and DNA bases and at every level of 0xFF bytes, so each
+# such level would hold its substream (up to 359 bytes) until the flush if its
+# settled interval did not release the bytes at once. The straddle block keeps
+# every level's interval across the carry boundary, where no byte can leave
+# early, and tb/pending lists it. Blocks closed by a TKEEP = 0 beat with TLAST,
+# after full beats, after single 8-byte beats, after beats of one kept byte on
+# average, and after a 65,536-byte split, where the lane absorbs the beat. The
+# same blocks with TLAST on their last data beat show the rate without the
+# empty beat. Where every block has one shape, the rate bench also counts lost
+# cycles at the port and fails on any (+max_lost=0).
 for level in ace ace2; do
   if ! build_rate_bench $level; then
     tail -20 $build/$level.build.log
@@ -309,6 +313,10 @@ for level in ace ace2; do
   fi
   if [ $level = ace ]; then
     runs=("letters_then_random +case=letters_then_random +beat_bytes=1"
+          "ones_16k_then_random +case=ones_16k_then_random +beat_bytes=1"
+          "ones_64k_then_random +case=ones_64k_then_random +beat_bytes=1"
+          "dna_then_random +case=dna_then_random +beat_bytes=1"
+          "straddle_then_random +case=straddle_then_random +beat_bytes=1"
           "tlast_on_data +case=tlast_on_data"
           "tlast_empty +case=tlast_empty"
           "tlast_empty_short +case=tlast_empty_short +max_lost=0"
@@ -317,6 +325,10 @@ for level in ace ace2; do
           "tlast_absorbed +case=tlast_absorbed")
   else
     runs=("letters_then_random +case=letters_then_random +beat_bytes=2"
+          "ones_16k_then_random +case=ones_16k_then_random +beat_bytes=2"
+          "ones_64k_then_random +case=ones_64k_then_random +beat_bytes=2"
+          "dna_then_random +case=dna_then_random +beat_bytes=2"
+          "straddle_then_random +case=straddle_then_random +beat_bytes=2"
           "tlast_empty_lanes2 +case=tlast_empty_lanes2"
           "tlast_empty_uniform +case=tlast_empty_uniform +max_lost=0"
           "tlast_absorbed +case=tlast_absorbed")

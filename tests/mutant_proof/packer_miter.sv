@@ -11,6 +11,7 @@ module packer_miter (
   input logic [2:0] shift,
   input logic [4:0] bits,
   input logic [8:0] low,
+  input logic       settled,
   input logic       byte_ready,
   input logic       run_close,
   input logic [2:0] fill
@@ -46,6 +47,7 @@ module packer_miter (
     .shift         (shift),
     .bits          (bits),
     .low           (low),
+    .settled       (settled),
     .byte_valid    (original_byte_valid),
     .byte_data     (original_byte_data),
     .byte_last     (original_byte_last),
@@ -70,6 +72,7 @@ module packer_miter (
     .shift         (shift),
     .bits          (bits),
     .low           (low),
+    .settled       (settled),
     .byte_valid    (mutant_byte_valid),
     .byte_data     (mutant_byte_data),
     .byte_last     (mutant_byte_last),

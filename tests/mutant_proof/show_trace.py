@@ -3,7 +3,7 @@ import os
 import sys
 
 INPUTS = ["rst", "advance", "w1_valid", "w1_first", "w1_last", "w1_nobyte", "carry", "shift", "bits", "low",
-          "byte_ready", "run_close", "fill"]
+          "settled", "byte_ready", "run_close", "fill"]
 OUTPUTS = ["byte_valid", "byte_data", "byte_last", "run_valid", "run_stop", "stall_request", "busy"]
 WIDE = {"shift", "bits", "low", "fill", "byte_data", "run_stop"}
 

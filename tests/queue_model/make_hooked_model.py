@@ -22,6 +22,8 @@ patch('#define PENDING_MAX 0xFFFFu\n', '''#define PENDING_MAX 0xFFFFu
 
 int ace_hook_level;
 int ace_hook_in_flush;
+int ace_hook_closing;
+static int ace_hook_released;
 void (*ace_hook_release)(int level, unsigned run_length);
 void (*ace_hook_decision)(int level, unsigned shift);
 void (*ace_hook_flush)(int level, int tail_valid, unsigned tail_length);
@@ -33,13 +35,28 @@ patch('''static void release(encoder *coder, unsigned first, unsigned run_value,
 {
 ''', '''static void release(encoder *coder, unsigned first, unsigned run_value, unsigned run_length)
 {
+    ace_hook_released = 1;
     if (ace_hook_release && !ace_hook_in_flush)
         ace_hook_release(ace_hook_level, run_length);
 ''')
 
-# DECISIONS
+# SETTLED RELEASE AND DECISIONS
+# As in the packer, a decision that leaves low + range at or below 512 pushes the cache and its run as a record,
+# unless it pushed one already or closes the block, whose flush pushes the tail. It comes before the decision hook,
+# which moves the record hooks on to the next byte.
+patch('''    unsigned shift = 0;
+
+''', '''    unsigned shift = 0;
+
+    ace_hook_released = 0;
+''')
 patch('''    assert(shift <= 5);
-''', '''    assert(shift <= 5);
+''', '''    if (coder->cache_full && !ace_hook_released && !ace_hook_closing && coder->low + coder->range <= 512) {
+        release(coder, coder->cache, 0xFF, coder->pending);
+        coder->pending = 0;
+        coder->cache_full = 0;
+    }
+    assert(shift <= 5);
     if (ace_hook_decision)
         ace_hook_decision(ace_hook_level, shift);
 ''')
@@ -66,6 +83,7 @@ void ace_encode_block''')
 
 # LEVEL OF EACH CALL
 patch('''            encode_decision(&coders[level]''', '''            ace_hook_level = level;
+            ace_hook_closing = index + 1 == n;
             encode_decision(&coders[level]''')
 patch('''    for (level = 0; level < ACE_LEVELS; level++)
         encoder_flush(&coders[level]);''', '''    for (level = 0; level < ACE_LEVELS; level++) {

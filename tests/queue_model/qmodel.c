@@ -70,6 +70,8 @@ static void count_run(int kind, int level, unsigned length)
 
 static void on_release(int level, unsigned length)
 {
+    if (tokens[token_index].record[level] >= 0)
+        fail("two records of one level in one cycle", NULL);
     tokens[token_index].record[level] = (int32_t)length;
     count_run(0, level, length);
 }
@@ -151,17 +153,69 @@ static uint32_t mix(uint32_t seed, uint32_t index)
     return h;
 }
 
-enum { FORMULA_RUNS, FORMULA_RANDOM, FORMULA_TEXT };
+enum { FORMULA_RUNS, FORMULA_RANDOM, FORMULA_TEXT, FORMULA_LETTERS, FORMULA_ONES, FORMULA_DNA, FORMULA_STRADDLE };
 
 static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
 {
+    static const uint8_t bases[] = {0x61, 0x63, 0x67, 0x74};
+
     switch (formula) {
     case FORMULA_RUNS:
         return (uint8_t)((index & 63) == 63 ? 0x62 + (index >> 6) % 5 : 0x61);
     case FORMULA_RANDOM:
         return (uint8_t)(mix(seed, index) >> 24);
+    case FORMULA_ONES:
+        return 0xFF;
+    case FORMULA_DNA:
+        return bases[mix(seed, index) >> 30];
     default:
         return (uint8_t)(0x60 | mix(seed, index) >> 28);
+    }
+}
+
+/* Order-0 bytes whose bit at each level keeps that level's interval across the carry boundary once it gets there,
+   as the bench's straddle case draws them. Bits of a level off the boundary come from the random formula. */
+static void fill_straddle(uint8_t *bytes, size_t count, unsigned seed)
+{
+    static uint16_t probability[LEVELS][1 << (LEVELS - 1)];
+    unsigned range[LEVELS], low[LEVELS];
+    size_t index;
+    int level;
+
+    for (level = 0; level < LEVELS; level++) {
+        range[level] = 511;
+        low[level] = 0;
+        for (index = 0; index < (1u << level); index++)
+            probability[level][index] = 2048;
+    }
+    for (index = 0; index < count; index++) {
+        unsigned random = formula_byte(FORMULA_RANDOM, seed, (uint32_t)index);
+        unsigned value = 0;
+
+        for (level = 0; level < LEVELS; level++) {
+            uint16_t *node = &probability[level][value];
+            unsigned p5 = *node >> 7 ? *node >> 7 : 1;
+            unsigned bound = (range[level] >> 5) * p5;
+            unsigned bit = random >> (7 - level) & 1;
+
+            if (low[level] + range[level] > 512)
+                bit = low[level] + bound < 512;
+            if (bit) {
+                low[level] += bound;
+                range[level] -= bound;
+                *node -= *node >> 5;
+            } else {
+                range[level] = bound;
+                *node += (4096 - *node) >> 5;
+            }
+            low[level] &= 511;
+            while (!(range[level] & 256)) {
+                range[level] <<= 1;
+                low[level] = low[level] << 1 & 511;
+            }
+            value = value << 1 | bit;
+        }
+        bytes[index] = (uint8_t)value;
     }
 }
 
@@ -181,10 +235,26 @@ typedef struct {
     unsigned formula, seed, beats;
 } pattern_block;
 
+/* Head streams: one long block, then four random blocks of 2,048 bytes, the same on both lanes */
+typedef struct {
+    const char *name;
+    unsigned formula;
+    size_t bytes;
+} head_stream;
+
+static const head_stream head_streams[] = {
+    {"letters", FORMULA_LETTERS, 65536},
+    {"ones16k", FORMULA_ONES, 16384},
+    {"ones64k", FORMULA_ONES, 65536},
+    {"dna", FORMULA_DNA, 65536},
+    {"straddle", FORMULA_STRADDLE, 16384},
+};
+
 static const char *stream_name = "workload";
 static const char *records_path;
+static const head_stream *head;
 static size_t lane_bytes, block_size = 2048;
-static int active_lanes = LANES, letters, inject_level = -1;
+static int active_lanes = LANES, inject_level = -1;
 static unsigned inject_length;
 static pattern_block *patterns[LANES];
 static int pattern_count;
@@ -269,14 +339,24 @@ static int next_block(source *source, int lane)
             count = (size_t)block->beats * 8;
             for (index = 0; index < count; index++)
                 block_bytes[index] = formula_byte(block->formula, block->seed, (uint32_t)index);
-        } else if (letters) {
-            /* One block of letters, then four random blocks, the same on both lanes */
+        } else if (head) {
             if (source->next_block >= 5)
                 return 0;
-            rng_seed(70 + (uint32_t)source->next_block);
-            count = source->next_block ? 2048 : 65536;
-            for (index = 0; index < count; index++)
-                block_bytes[index] = source->next_block ? (uint8_t)(rng() >> 24) : (uint8_t)(0x61 + rng() % 26);
+            count = source->next_block ? 2048 : head->bytes;
+            if (head->formula == FORMULA_LETTERS) {
+                /* The letters keep the generator of the r34 figures, which differs from the bench's letter case. */
+                rng_seed(70 + (uint32_t)source->next_block);
+                for (index = 0; index < count; index++)
+                    block_bytes[index] = source->next_block ? (uint8_t)(rng() >> 24) : (uint8_t)(0x61 + rng() % 26);
+            } else if (head->formula == FORMULA_STRADDLE && !source->next_block) {
+                fill_straddle(block_bytes, count, 7);
+            } else {
+                /* formulas and seeds of the bench's rate cases */
+                for (index = 0; index < count; index++)
+                    block_bytes[index] = source->next_block ?
+                        formula_byte(FORMULA_RANDOM, 7 + (unsigned)source->next_block, (uint32_t)index) :
+                        formula_byte(head->formula, 7, (uint32_t)index);
+            }
         } else {
             if (source->produced >= lane_bytes)
                 return 0;
@@ -286,7 +366,7 @@ static int next_block(source *source, int lane)
         }
         source->next_block++;
         source->produced += count;
-        encode_tokens(block_bytes, count, letters ? 0 : lane);
+        encode_tokens(block_bytes, count, head ? 0 : lane);
 
         /* A flush tail of the given run on the first block, for the run length sweep */
         if (inject_level >= 0 && source->next_block == 1) {
@@ -677,6 +757,7 @@ static void print_levels(const char *name, const unsigned long long *values)
 static void report(void)
 {
     unsigned long long bytes = 0, stall_cycles = 0, events = 0;
+    unsigned release_max = 0, tail_max = 0;
     int lane, level, kind, bin;
     char drain_name[8];
 
@@ -718,17 +799,26 @@ static void report(void)
         printf("\n");
     }
 
+    for (level = 0; level < LEVELS; level++) {
+        if (longest[0][level] > release_max)
+            release_max = longest[0][level];
+        if (longest[1][level] > tail_max)
+            tail_max = longest[1][level];
+    }
+
     snprintf(drain_name, sizeof drain_name, mask_drain ? "mask" : "%d", drain);
-    printf("QUEUE stream=%s depth=%d drain=%s staging=%s bytes=%llu stall_cycles=%llu events=%llu per_mb=%.3f\n",
+    printf("QUEUE stream=%s depth=%d drain=%s staging=%s bytes=%llu stall_cycles=%llu events=%llu per_mb=%.3f "
+           "release_max=%u tail_max=%u\n",
            stream_name, depth, drain_name, ideal ? "ideal" : "rtl", bytes, stall_cycles, events,
-           bytes ? stall_cycles / (bytes / 1e6) : 0.0);
+           bytes ? stall_cycles / (bytes / 1e6) : 0.0, release_max, tail_max);
 }
 
 static void usage(void)
 {
     fprintf(stderr,
-            "usage: qmodel [-s workload|text|random|letters] [-d depth] [-n drain] [-m] [-l lanes] [-b lane_bytes]\n"
-            "              [-k block_size] [-j level:length] [-r record_file] [-t trace_file] [-i] [-e]\n");
+            "usage: qmodel [-s workload|text|random|letters|ones16k|ones64k|dna|straddle] [-d depth] [-n drain] [-m]\n"
+            "              [-l lanes] [-b lane_bytes] [-k block_size] [-j level:length] [-r record_file]\n"
+            "              [-t trace_file] [-i] [-e]\n");
     exit(2);
 }
 
@@ -775,13 +865,16 @@ int main(int argc, char **argv)
         usage();
 
     if (!records_path) {
+        size_t index;
+
+        for (index = 0; index < sizeof head_streams / sizeof head_streams[0]; index++)
+            if (!strcmp(stream_name, head_streams[index].name))
+                head = &head_streams[index];
         if (!strcmp(stream_name, "workload"))
             draw_patterns(10, 11);
         else if (!strcmp(stream_name, "text"))
             draw_patterns((int)(lane_bytes / MEAN_BLOCK), 12345);
-        else if (!strcmp(stream_name, "letters"))
-            letters = 1;
-        else if (strcmp(stream_name, "random"))
+        else if (!head && strcmp(stream_name, "random"))
             fail("unknown stream", stream_name);
     }
 

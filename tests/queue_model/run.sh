@@ -51,9 +51,10 @@ model() {
     /^QUEUE / {
       lines++
       line = $0
-      if (NF != 9 || $2 !~ /^stream=[a-z]+$/ || $3 !~ /^depth=[0-9]+$/ || $4 !~ /^drain=([0-9]+|mask)$/ ||
+      if (NF != 11 || $2 !~ /^stream=[a-z0-9]+$/ || $3 !~ /^depth=[0-9]+$/ || $4 !~ /^drain=([0-9]+|mask)$/ ||
           $5 !~ /^staging=(rtl|ideal)$/ || $6 !~ /^bytes=[1-9][0-9]*$/ || $7 !~ /^stall_cycles=[0-9]+$/ ||
-          $8 !~ /^events=[0-9]+$/ || $9 !~ /^per_mb=[0-9]+\.[0-9]+$/)
+          $8 !~ /^events=[0-9]+$/ || $9 !~ /^per_mb=[0-9]+\.[0-9]+$/ || $10 !~ /^release_max=[0-9]+$/ ||
+          $11 !~ /^tail_max=[0-9]+$/)
         bad = 1
     }
     END {
@@ -68,23 +69,32 @@ field() {
 }
 
 # SELF-TEST
-# At DEPTH 6 the model must reproduce the RTL's one stall on the letter stream of one lane, level 1 at cycles
-# 65,628 to 65,678. Any other count or place fails, so that a model that never stalls cannot pass the main check.
+# At DEPTH 6 the model must reproduce the RTL's stalls on the straddle stream, whose level 0 keeps a run of 368 bytes
+# until the flush, since no decision settles. The RTL stalls at level 0 from the 16,424th to the 16,455th cycle after
+# its first W1 cycle on one lane, and to the 16,522nd on each lane of two. The model counts from a first W1 cycle of
+# 44 on lane 0 and 43 on lane 1. Any other count or place fails, so that neither a model that never stalls nor one
+# that keeps runs until the next byte other than 0xFF can pass.
 if [ $selftest = 1 ]; then
-  expected="STALL lane=0 levels=1 first=65628 last=65678 cycles=51"
-  if model selftest_d6 -s letters -l 1 -d 6 -m -e; then
-    grep '^STALL ' $work/selftest_d6.txt
-    if [ "$(grep '^STALL ' $work/selftest_d6.txt)" = "$expected" ] &&
-       [ "$(field selftest_d6 stall_cycles)" = 51 ] && [ "$(field selftest_d6 events)" = 1 ]; then
-      echo "SELFTEST PASSED"
-      passed=1
-    else
-      echo "SELFTEST FAILED  expected exactly: $expected"
-      failed=1
+  expected_l1="STALL lane=0 levels=0 first=16468 last=16499 cycles=32"
+  expected_l2="STALL lane=0 levels=0 first=16468 last=16566 cycles=99
+STALL lane=1 levels=0 first=16467 last=16565 cycles=99"
+  failed=1
+  if model selftest_l1 -s straddle -l 1 -d 6 -m -e && model selftest_l2 -s straddle -l 2 -d 6 -m -e; then
+    grep '^STALL ' $work/selftest_l1.txt $work/selftest_l2.txt
+    if [ "$(grep '^STALL ' $work/selftest_l1.txt)" = "$expected_l1" ] &&
+       [ "$(grep '^STALL ' $work/selftest_l2.txt | sort)" = "$expected_l2" ] &&
+       [ "$(field selftest_l1 stall_cycles)" = 32 ] && [ "$(field selftest_l1 events)" = 1 ] &&
+       [ "$(field selftest_l2 stall_cycles)" = 198 ] && [ "$(field selftest_l2 events)" = 2 ]; then
+      failed=0
     fi
+  fi
+  if [ $failed = 0 ]; then
+    echo "SELFTEST PASSED"
+    passed=1
   else
-    echo "SELFTEST FAILED"
-    failed=1
+    echo "SELFTEST FAILED  expected exactly:"
+    echo "$expected_l1"
+    echo "$expected_l2"
   fi
   finish
 fi
@@ -100,8 +110,9 @@ depths=$(echo 4 6 $rtl_depth | tr ' ' '\n' | sort -nu | tr '\n' ' ')
 
 # STREAMS
 # The random stream is 24,000,000 bytes a lane in 2,048-byte blocks. The text-like stream draws workload blocks
-# (256 to 4,096 bytes) to about the same size. The letter stream is a block of 65,536 lowercase letters and four
-# random blocks of 2,048 bytes, on lane 0 alone and then on both lanes. Two runs go side by side.
+# (256 to 4,096 bytes) to about the same size. Each head stream is one long block and four random blocks of 2,048
+# bytes, on lane 0 alone and then on both lanes. The head is 65,536 lowercase letters, 16,384 or 65,536 bytes of
+# 0xFF, 65,536 DNA bases, or 16,384 bytes that keep every level across the carry boundary. Two runs go side by side.
 lane_bytes=24000000
 runs=""
 for depth in $depths; do
@@ -112,8 +123,11 @@ for stream in random text; do
     runs="$runs ${stream}_d$depth:-s:$stream:-d:$depth:-b:$lane_bytes:-m"
   done
 done
-for lanes in 1 2; do
-  runs="$runs letters_l${lanes}_d$rtl_depth:-s:letters:-l:$lanes:-d:$rtl_depth:-m"
+head_streams="letters ones16k ones64k dna straddle"
+for stream in $head_streams; do
+  for lanes in 1 2; do
+    runs="$runs ${stream}_l${lanes}_d$rtl_depth:-s:$stream:-l:$lanes:-d:$rtl_depth:-m"
+  done
 done
 
 set -- $runs
@@ -146,9 +160,27 @@ else
   fail "workload at DEPTH $rtl_depth: ${stalls:-unknown} stall cycles"
 fi
 
-# LETTERS
-echo "letters at DEPTH $rtl_depth: $(field letters_l1_d$rtl_depth stall_cycles) stall cycles on lane 0 alone," \
-  "$(field letters_l2_d$rtl_depth stall_cycles) on both lanes together"
+# HEAD STREAMS
+# Settled releases leave no long run on the letter, 0xFF and DNA heads, so none of them may stall. The straddle head
+# keeps its runs until the flush and is shown for its figures alone.
+printf "HEAD %-9s %5s %13s %7s %12s %9s\n" stream lanes stall_cycles events release_max tail_max
+stalled=""
+for stream in $head_streams; do
+  for lanes in 1 2; do
+    name=${stream}_l${lanes}_d$rtl_depth
+    printf "HEAD %-9s %5d %13s %7s %12s %9s\n" $stream $lanes "$(field $name stall_cycles)" "$(field $name events)" \
+      "$(field $name release_max)" "$(field $name tail_max)"
+    if [ $stream != straddle ] && [ "$(field $name stall_cycles)" != 0 ]; then
+      stalled="$stalled $stream/$lanes"
+    fi
+  done
+done
+if [ -z "$stalled" ]; then
+  echo "pass  head streams at DEPTH $rtl_depth: no stall cycles on letters, ones16k, ones64k or dna"
+  passed=$((passed + 1))
+else
+  fail "head streams at DEPTH $rtl_depth: stall cycles on$stalled (stream/lanes)"
+fi
 
 # WORST CASE
 worst_depths=$(echo 4 $rtl_depth | tr ' ' '\n' | sort -nu)

@@ -5,8 +5,10 @@ module ace_records_probe (
   input logic        advance,
   input logic        carry_release,
   input logic        byte_release,
+  input logic        settle_release,
   input logic        flush_q,
   input logic [15:0] pending,
+  input logic [15:0] pending_next,
   input logic        tail_valid,
   input logic [15:0] tail_length,
   input logic        push_first,
@@ -15,11 +17,13 @@ module ace_records_probe (
   input logic        pop
 );
 
-  longint carry_runs   = 0;   // carry release over a pending run, a 0x00 run
-  longint carry_single = 0;
-  longint byte_runs    = 0;   // byte release over a pending run, a 0xFF run
-  longint tail_runs    = 0;   // cache and its run pushed at the flush
-  longint carry_waits  = 0;   // carry runs still queued one edge after their push
+  longint carry_runs    = 0;   // carry release over a pending run, a 0x00 run
+  longint carry_single  = 0;
+  longint byte_runs     = 0;   // byte release over a pending run, a 0xFF run
+  longint tail_runs     = 0;   // cache and its run pushed at the flush
+  longint settle_runs   = 0;   // settled release over a pending run, a 0xFF run
+  longint settle_single = 0;
+  longint carry_waits   = 0;   // carry runs still queued one edge after their push
 
   always @(posedge clk) begin
     if (!rst && advance) begin
@@ -31,6 +35,10 @@ module ace_records_probe (
         byte_runs <= byte_runs + 1;
       if (flush_q && tail_valid && tail_length != 0)
         tail_runs <= tail_runs + 1;
+      if (settle_release && pending_next != 0)
+        settle_runs <= settle_runs + 1;
+      if (settle_release && pending_next == 0)
+        settle_single <= settle_single + 1;
     end
   end
 
@@ -51,24 +59,28 @@ module ace_records_probe (
       pushed[tail] <= 1;
   end
 
-  final
-    $display("RECORDS %m carry_runs %0d carry_single %0d byte_runs %0d tail_runs %0d carry_waits %0d",
-             carry_runs, carry_single, byte_runs, tail_runs, carry_waits);
+  final begin
+    $write("RECORDS %m carry_runs %0d carry_single %0d byte_runs %0d tail_runs %0d ",
+           carry_runs, carry_single, byte_runs, tail_runs);
+    $display("settle_runs %0d settle_single %0d carry_waits %0d", settle_runs, settle_single, carry_waits);
+  end
 
 endmodule
 
 bind ace_packer ace_records_probe u_records_probe (
-  .clk           (clk),
-  .rst           (rst),
-  .advance       (advance),
-  .carry_release (carry_release),
-  .byte_release  (byte_release),
-  .flush_q       (flush_q),
-  .pending       (pending_q),
-  .tail_valid    (tail_valid_q),
-  .tail_length   (tail_length_q),
-  .push_first    (push_first),
-  .tail          (tail_q),
-  .head          (head_q),
-  .pop           (pop)
+  .clk            (clk),
+  .rst            (rst),
+  .advance        (advance),
+  .carry_release  (carry_release),
+  .byte_release   (byte_release),
+  .settle_release (settle_release),
+  .flush_q        (flush_q),
+  .pending        (pending_q),
+  .pending_next   (pending_next),
+  .tail_valid     (tail_valid_q),
+  .tail_length    (tail_length_q),
+  .push_first     (push_first),
+  .tail           (tail_q),
+  .head           (head_q),
+  .pop            (pop)
 );

@@ -50,6 +50,8 @@ typedef struct {
     unsigned long carry_single;   /* carry release with no run */
     unsigned long byte_runs;      /* byte release over a pending 0xFF run */
     unsigned long tail_runs;      /* flush with a pending 0xFF run */
+    unsigned long settle_runs;    /* settled release over a pending 0xFF run */
+    unsigned long settle_single;  /* settled release of the cache alone */
 } events;
 
 /* The model keeps its coder state private, so the coder is stepped here once more to sort its releases. Its
@@ -62,7 +64,7 @@ static void count_events(const uint8_t *bytes, size_t count, int order, events c
     memset(counts, 0, ACE_LEVELS * sizeof counts[0]);
     for (level = 0; level < ACE_LEVELS; level++) {
         unsigned range = 511, low = 0, partial = 0, partial_bits = 0, cache_full = 0, pending = 0;
-        unsigned context = 0;
+        unsigned context = 0, released;
         size_t index;
 
         for (index = 0; index < (4u << level); index++)
@@ -74,6 +76,7 @@ static void count_events(const uint8_t *bytes, size_t count, int order, events c
             unsigned p5 = probability[node] >> 7 ? probability[node] >> 7 : 1;
             unsigned bound = (range >> 5) * p5;
 
+            released = 0;
             if (bit) {
                 low += bound;
                 range -= bound;
@@ -91,6 +94,7 @@ static void count_events(const uint8_t *bytes, size_t count, int order, events c
                         counts[level].carry_runs++;
                     else
                         counts[level].carry_single++;
+                    released = 1;
                     partial = 0;
                     pending = 0;
                     cache_full = 0;
@@ -108,11 +112,23 @@ static void count_events(const uint8_t *bytes, size_t count, int order, events c
                     } else {
                         if (pending)
                             counts[level].byte_runs++;
+                        released = 1;
                         pending = 0;
                     }
                     partial = 0;
                     partial_bits = 0;
                 }
+            }
+
+            /* A decision that leaves low + range at or below 512 releases the cache and its run at once, unless
+               it released a record already or closes the block, whose flush pushes the tail instead. */
+            if (cache_full && !released && low + range <= 512 && index + 1 < count) {
+                if (pending)
+                    counts[level].settle_runs++;
+                else
+                    counts[level].settle_single++;
+                cache_full = 0;
+                pending = 0;
             }
             if (order)
                 context = value >> 6;
@@ -207,9 +223,12 @@ static void add_block(int lane, int order, const uint8_t *bytes, size_t count)
 
 /* Random bytes give every level one decision near p = 1/2 per byte, the most coded bits a level can get, and so
    the most carries. A candidate block is kept when it adds a record that a level still lacks, so that every level
-   of both lanes ends with at least CARRY_GOAL carry releases over a run. Short blocks then add a flush with a
-   pending run on every level, which needs a 0xFF byte in the last few coded bytes. */
+   of both lanes ends with at least CARRY_GOAL carry releases and SETTLE_GOAL settled releases over a run. Short
+   blocks then add a flush with a pending run on every level, which needs a 0xFF byte in the last few coded bytes.
+   A run outlives a decision only while the interval straddles the carry boundary, because a settled decision
+   releases it, so carry runs and tail runs both come from stretches that stay across the boundary. */
 #define CARRY_GOAL 3
+#define SETTLE_GOAL 1
 #define TAIL_GOAL 1
 #define BLOCK_MIN 600
 #define BLOCK_MAX 2400
@@ -228,7 +247,7 @@ typedef struct {
 
 /* Adds candidates of the given length range until every level has its goal. Returns 0 if the search ran out. */
 static int search(int lane, lane_state *state, uint32_t stream, size_t length_min, size_t length_max,
-                  unsigned carry_goal, unsigned tail_goal)
+                  unsigned carry_goal, unsigned settle_goal, unsigned tail_goal)
 {
     uint32_t seed;
     int level;
@@ -248,6 +267,8 @@ static int search(int lane, lane_state *state, uint32_t stream, size_t length_mi
         for (level = 0; level < ACE_LEVELS; level++) {
             if (state->totals[level].carry_runs < carry_goal && counts[level].carry_runs > 0)
                 useful = 1;
+            if (state->totals[level].settle_runs < settle_goal && counts[level].settle_runs > 0)
+                useful = 1;
             if (state->totals[level].tail_runs < tail_goal && counts[level].tail_runs > 0)
                 useful = 1;
         }
@@ -265,7 +286,10 @@ static int search(int lane, lane_state *state, uint32_t stream, size_t length_mi
             state->totals[level].carry_single += counts[level].carry_single;
             state->totals[level].byte_runs += counts[level].byte_runs;
             state->totals[level].tail_runs += counts[level].tail_runs;
-            if (state->totals[level].carry_runs < carry_goal || state->totals[level].tail_runs < tail_goal)
+            state->totals[level].settle_runs += counts[level].settle_runs;
+            state->totals[level].settle_single += counts[level].settle_single;
+            if (state->totals[level].carry_runs < carry_goal || state->totals[level].settle_runs < settle_goal ||
+                state->totals[level].tail_runs < tail_goal)
                 short_levels++;
         }
         if (short_levels == 0)
@@ -293,8 +317,8 @@ int main(int argc, char **argv)
     memset(lanes, 0, sizeof lanes);
 
     for (lane = 0; lane < LANES; lane++) {
-        if (!search(lane, &lanes[lane], 1, BLOCK_MIN, BLOCK_MAX, CARRY_GOAL, 0) ||
-            !search(lane, &lanes[lane], 2, SHORT_MIN, SHORT_MAX, 0, TAIL_GOAL)) {
+        if (!search(lane, &lanes[lane], 1, BLOCK_MIN, BLOCK_MAX, CARRY_GOAL, SETTLE_GOAL, 0) ||
+            !search(lane, &lanes[lane], 2, SHORT_MIN, SHORT_MAX, 0, 0, TAIL_GOAL)) {
             fprintf(stderr, "gen_records: lane %d short of its goals after %zu bytes\n", lane, lanes[lane].bytes);
             return 1;
         }
@@ -317,8 +341,9 @@ int main(int argc, char **argv)
 
         printf("lane %d: %u blocks, %zu bytes\n", lane, lanes[lane].blocks, lanes[lane].bytes);
         for (level = 0; level < ACE_LEVELS; level++)
-            fprintf(counts_file, "%d %d %lu %lu %lu %lu\n", lane, level, totals[level].carry_runs,
-                    totals[level].carry_single, totals[level].byte_runs, totals[level].tail_runs);
+            fprintf(counts_file, "%d %d %lu %lu %lu %lu %lu %lu\n", lane, level, totals[level].carry_runs,
+                    totals[level].carry_single, totals[level].byte_runs, totals[level].tail_runs,
+                    totals[level].settle_runs, totals[level].settle_single);
     }
     fclose(counts_file);
     printf("%zu records\n", file_records);

@@ -152,9 +152,9 @@ else
 fi
 
 # RECORD COUNTS
-# Every substream of both lanes must push at least one carry release over a run, and the probe's counts of every
-# record kind must equal those of the C model. The carry_waits column counts the carry runs still queued on the edge
-# after their push, the only ones whose stored ones bit reaches the output.
+# Every substream of both lanes must push at least one carry release over a run and one settled release over a run,
+# and the probe's counts of every record kind must equal those of the C model. The carry_waits column counts the carry
+# runs still queued on the edge after their push, the only ones whose stored ones bit reaches the output.
 if python3 - $work/events.txt $log <<'PYTHON'
 import re, sys
 model = {}
@@ -163,7 +163,8 @@ for line in open(sys.argv[1]):
     model[lane, level] = counts
 probe = {}
 pattern = re.compile(r"^RECORDS \S*u_lane(\d)\.g_substream\[(\d)\]\.u_packer\.u_records_probe "
-                     r"carry_runs (\d+) carry_single (\d+) byte_runs (\d+) tail_runs (\d+) carry_waits (\d+)$")
+                     r"carry_runs (\d+) carry_single (\d+) byte_runs (\d+) tail_runs (\d+) "
+                     r"settle_runs (\d+) settle_single (\d+) carry_waits (\d+)$")
 waits = {}
 for line in open(sys.argv[2]):
     if line.startswith("RECORDS "):
@@ -171,12 +172,13 @@ for line in open(sys.argv[2]):
         if not match:
             sys.exit("unparsed probe line: " + line.strip())
         lane, level, *counts = (int(field) for field in match.groups())
-        probe[lane, level] = counts[:4]
-        waits[lane, level] = counts[4]
+        probe[lane, level] = counts[:6]
+        waits[lane, level] = counts[6]
 if sorted(model) != sorted(probe) or len(model) != 16:
     sys.exit("probe lines for %s, model counts for %s" % (sorted(probe), sorted(model)))
 bad = 0
-print("lane level  carry_runs  carry_single  byte_runs  tail_runs  carry_waits   (probe, model where it differs)")
+print("lane level  carry_runs  carry_single  byte_runs  tail_runs  settle_runs  settle_single  carry_waits"
+      "   (probe, model where it differs)")
 for key in sorted(model):
     fields = []
     for probe_count, model_count in zip(probe[key], model[key]):
@@ -188,11 +190,14 @@ for key in sorted(model):
     if probe[key][0] == 0:
         note += "  no carry release over a run"
         bad = 1
-    print("%4d %5d  %10s  %12s  %9s  %9s  %11d%s" % (key + tuple(fields) + (waits[key], note)))
+    if probe[key][4] == 0:
+        note += "  no settled release over a run"
+        bad = 1
+    print("%4d %5d  %10s  %12s  %9s  %9s  %11s  %13s  %11d%s" % (key + tuple(fields) + (waits[key], note)))
 sys.exit(bad)
 PYTHON
 then
-  echo "record counts: pass, every substream has a carry release over a run"
+  echo "record counts: pass, every substream has a carry release and a settled release over a run"
   passed=$((passed + 1))
 else
   echo "record counts: FAIL"

@@ -134,11 +134,15 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
      - serious
      - A release queue of six {byte, run byte, run length} records per coder. The drain sends a record's first
        byte and then fills the assembly beat with its run, up to eight bytes per cycle. The lane stalls only when a
-       queue could overflow.
-     - ``+test=workload``, ``tests/coded_rate`` (``letters_then_random``)
-     - pass on the workload (901 MB/s with one lane). A waiting run of over 256 bytes (one lane) or 112 bytes (two
-       lanes) still stalls the lane: ``letters_then_random`` loses 57 cycles on ``ace`` and 149 on each lane of
-       ``ace2`` (run r34), a listed miss.
+       queue could overflow. A decision that leaves ``low + range`` at 512 or less releases the cache and its run
+       at once, since no later carry can reach them.
+     - ``+test=workload``, ``tests/coded_rate`` (``letters_then_random``, ``ones_16k_then_random``,
+       ``ones_64k_then_random``, ``dna_then_random``, ``straddle_then_random``), the rate bench's
+       ``ones_16k_then_random`` run at sign-off
+     - pass on the workload (901 MB/s with one lane). A settled decision releases the cache and its run at once, so
+       head blocks of letters, 0xFF bytes and DNA bases lose 0 cycles on both levels (run r37). A run that waits while the interval straddles a carry boundary still
+       stalls the lane: ``straddle_then_random`` loses 32 cycles on ``ace`` and 99 on each lane of ``ace2``
+       (run r37), a listed miss.
    * - d
      - A block's first beat is accepted while the lane is stalled, then CTRL is changed. The order was sampled when
        the byte reached the feed, so the accepted block took the new order.

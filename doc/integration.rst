@@ -432,9 +432,11 @@ the port takes one beat per cycle. With blocks of n < 16 bytes on both lanes the
 beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 954 MB/s on its short-block case and 0 cycles
 lost per block change (r32; 991 MB/s on the short-block case in r29).
 
-A substream's run of pending 0xFF bytes longer than 112 bytes, waiting on both lanes at once, stalls the lanes while
-it drains (ACE encoder interface, section Throughput). A 65,536-byte block of lowercase letters followed by random
-blocks loses 149 cycles on each lane at the coders (run r34).
+Pending 0xFF bytes leave as soon as no carry can reach them, so blocks of 0xFF bytes, DNA bases or lowercase letters
+followed by random blocks lose no cycle on either lane (run r37). A lane still stalls behind a run that waits while a
+level's interval straddles a carry boundary. Bytes chosen against the coder's state can hold a level there for a whole
+block, and such a block of 16,384 bytes followed by random blocks loses 99 cycles on each lane at the coders (run
+r37). This misses the rate of one byte per cycle (ACE encoder interface, section Throughput).
 
 Pins
 ~~~~

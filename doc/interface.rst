@@ -282,11 +282,6 @@ Each lane codes one byte per cycle. The block as built takes 900.1 MB/s when all
 - The beats carry at least one kept byte on average, because the port takes one beat per cycle.
 - Blocks are at least 8 bytes long. Each block ends eight substreams and the output takes one beat per cycle, so a
   block of n < 8 bytes takes 8 cycles (112.5 x n MB/s).
-- No substream holds a run of more than 256 bytes of 0xFF (or 0x00 after a carry) that waits for its carry to be
-  resolved. Such a run builds up while a level's coding interval stays on a carry boundary (levels 1 and 2 of a
-  block of lowercase letters, whose bits 6 and 5 are always 1, build about 360 bytes in 65,536). It leaves when it
-  is resolved, at up to eight bytes per cycle on the shared output, and the substream's later coded bytes queue
-  behind it.
 - ``m_axis_tready`` stays high.
 
 A beat with TKEEP = 0 and TLAST counts like any other beat.
@@ -299,10 +294,17 @@ With ``LANES`` = 2 the block takes 1,800.2 MB/s when all of these hold:
   TDEST the difference grows without bound, and no finite buffer keeps both lanes busy.
 - Blocks are at least 16 bytes long, because two blocks of n < 16 bytes take 16 cycles at the output
   (112.5 x n MB/s).
-- No substream holds a waiting run of more than 112 bytes, because runs on both lanes share the output.
 - ``m_axis_tready`` stays high.
 
 A block-serial source, which sends whole blocks to one lane at a time, gets about half the two-lane rate.
+
+The data itself sets no condition, but one kind of data misses the rate. Each substream's 0xFF bytes that wait for a
+possible carry leave as soon as the carry is ruled out. While a level's coding interval straddles a carry boundary
+they cannot leave, and once released they share the output with the next block, whose bytes on that level queue
+behind them. Ordinary data leaves the boundary within a few bytes (blocks of 0xFF bytes, DNA bases and lowercase
+letters lose no cycle), but bytes chosen against the coder's state can hold a level on it for a whole block. A
+16,384-byte block of such bytes, followed by random blocks, loses 32 cycles on one lane (898.9 MB/s) and 99 on each
+of two lanes (896.5 MB/s). Longer blocks of such bytes lose more.
 
 Registers
 ---------

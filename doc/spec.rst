@@ -114,6 +114,9 @@ count of pending 0xFF bytes:
    * - carry out of the partial byte
      - cannot occur
      - release cache + 1 and the pending bytes as 0x00, the cache becomes empty
+   * - settled decision, after the byte it completes
+     - nothing
+     - release the cache and the pending 0xFF bytes, the cache becomes empty
    * - end of flush
      - cannot occur
      - release the cache and the pending 0xFF bytes
@@ -123,6 +126,14 @@ yet, passes the carry out and its bits become 0. A decision never increases ``lo
 the coded interval stays inside the one the block started with. A carry therefore never ripples past the start of a
 block's substream, and a carry out of the partial byte always finds a full cache below 0xFF. The pending count is
 nonzero only while the cache is full.
+
+A decision is settled when it leaves ``low + range`` at 512 or less. Every later interval lies inside the current
+one, so no later carry can pass into the partial byte, and the cache and its pending bytes are final. The packer
+releases them at once, unless the same decision already releases a record or is the block's last, whose flush
+releases them anyway. The release changes when bytes leave, never their values. A level whose bit stays 1 (every
+level of a block of 0xFF bytes, levels 1 and 2 of lowercase letters) keeps the top of its interval on the carry
+boundary, ``low + range`` = 512, so its 0xFF bytes leave as they are completed. A pending run grows only while the
+interval straddles the boundary (``low`` < 512 < ``low + range``) and every completed byte is 0xFF.
 
 A release is one byte followed by a run of N equal bytes (0xFF or 0x00). Each coder queues its releases as records
 {first byte, run byte, run length} and drains them into staging while coding continues, the first byte in one cycle
@@ -297,8 +308,10 @@ Release queues
 ~~~~~~~~~~~~~~
 
 A release of a pending run does not stall the lane by itself. Each packer puts its release records into a queue of six
-records. A record is a first byte and a run of 0xFF or 0x00 bytes. A flush pushes two records at once, the tail record
-(the cached byte and its pending run) and the closing record with the two flush bytes.
+records. A record is a first byte and a run of 0xFF or 0x00 bytes. A decision pushes at most one record, for a carry,
+for a completed byte other than 0xFF, or for a settled interval (section Byte output and carry resolution). A flush
+pushes two records at once, the tail record (the cached byte and its pending run) and the closing record with the two
+flush bytes.
 
 The drain takes the head record off the queue when its first byte enters the substream's assembly register. Its run
 then waits in the drain registers and fills the rest of the assembly beat in one cycle, as a mask of byte lanes, so a
@@ -309,40 +322,45 @@ most 5 bits per decision), so the queue fills only while a long run drains and m
 
 The lane stalls when the queue could overflow on the next edge, with room kept for two records while a flush is on its
 way. Stalls were counted with the cycle model of the release queues, drains, staging and lane merge in
-``tests/queue_model``, which reproduces the RTL's one stall on the letter stream of one lane cycle for cycle (51
-cycles, from cycle 65,628 to 65,678, run r34).
+``tests/queue_model``, which releases settled runs as the packer does and reproduces the RTL's stall on the straddle
+stream of one lane cycle for cycle (32 cycles at level 0, run r37).
 
 .. list-table::
    :header-rows: 1
 
    * - Stream
-     - Stall cycles, run drained by mask
-     - Stall cycles, one byte per cycle
+     - Stall cycles
+     - Longest run in a record, in a flush tail
    * - bench workload, 42,512 bytes, both lanes
      - 0
-     - 0
+     - 1, 0 bytes
    * - uniformly random bytes in 2,048-byte blocks, 48 MB, both lanes
      - 0
-     - 0
+     - 3, 2 bytes
    * - text-like blocks of 256 to 4,096 bytes, 48 MB, both lanes
      - 0
+     - 2, 2 bytes
+   * - a head block of 65,536 lowercase letters, 65,536 DNA bases, or 16,384 or 65,536 bytes of 0xFF, then four
+       blocks of 2,048 random bytes, one lane or both lanes
      - 0
-   * - 65,536 lowercase letters, then four blocks of 2,048 random bytes, one lane
-     - 51
-     - 321
+     - 2, 1 bytes
+   * - 16,384 bytes chosen to keep every level across a carry boundary, then four blocks of 2,048 random bytes, one
+       lane
+     - 32
+     - 87, 368 bytes
    * - the same on both lanes at once
-     - 288 (both lanes)
-     - 644 (both lanes)
+     - 198 (both lanes)
+     - 87, 368 bytes
 
-Long runs come almost only from flush tail records at levels 1 and 2 of text-like blocks, where the bits at those
-levels are always 1 and 0xFF bytes pile up over the whole block (19 bytes at most on the workload, 22 on the
-text-like stream, about 360 for 65,536 letters). On the random stream no record carries a run longer than 3 bytes.
-With one run of n bytes on one level and random data behind it, one lane does not stall up to n = 256 and stalls
-about (n - 280) / 8 cycles beyond (990 cycles for 8,185 bytes). With such runs on both lanes at once each gets half
-of the output, and the lanes stall from n = 128 (about 2,000 cycles each for 8,185 bytes). The output carries eight
-bytes per cycle for the whole block, so no queue of practical depth removes these stalls: the letter stream would need
-about 14 records on one lane and 32 on two. The ACE encoder interface, section Throughput, states the run length
-under which the rate holds.
+A run now grows only while the level's interval straddles the carry boundary and every byte it completes is 0xFF,
+which ordinary data leaves within a few bytes. Bytes chosen against the coder's state can hold a level on the
+boundary for most of a block (level 0 straddles on 16,338 of the 16,384 head bytes above), and its run then leaves
+at the flush, when the next block's records arrive behind it. With one run of n bytes on one level and random data
+behind it, one lane does not stall up to n = 256 and stalls about (n - 280) / 8 cycles beyond (990 cycles for
+8,185 bytes). With such runs on both lanes at once each gets half of the output, and the lanes stall from n = 128
+(11 cycles, and 4,039 for 8,185 bytes, both lanes together). No queue of practical depth removes these stalls,
+because the output carries eight bytes per cycle for all substreams of both lanes. They miss the rate of one byte
+per cycle (ACE encoder interface, section Throughput).
 
 
 Staging and lane merge
@@ -874,10 +892,14 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
      - 1,803 MB/s
    * - two lanes, block-serial source, measured
      - 914 MB/s, one lane busy at a time
-   * - one lane, 65,536 lowercase letters then four blocks of 2,048 random bytes, measured at the coders (run r34)
-     - 899.4 MB/s, 57 cycles lost behind the waiting runs of levels 1 and 2
-   * - two lanes, the same stream on each lane, measured at the coders (run r34)
-     - 898.3 MB/s on each lane, 149 cycles lost on each
+   * - one or two lanes, a head block of 65,536 lowercase letters, 65,536 DNA bases, or 16,384 or 65,536 bytes of
+       0xFF, then four blocks of 2,048 random bytes, measured at the coders (run r37)
+     - 900.1 MB/s on each lane, no cycle lost
+   * - one lane, a head block of 16,384 bytes chosen to keep every level across a carry boundary, then four blocks of
+       2,048 random bytes, measured at the coders (run r37)
+     - 898.9 MB/s, 32 cycles lost behind the waiting runs (368 bytes on level 0), a miss
+   * - two lanes, the same stream on each lane (run r37)
+     - 896.5 MB/s on each lane, 99 cycles lost on each, a miss
    * - one lane, blocks of n < 8 bytes
      - n bytes per 8 output beats, 112.5 x n MB/s
    * - two lanes, blocks of n < 16 bytes on both lanes

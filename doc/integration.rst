@@ -8,10 +8,10 @@ at 900 MHz at SS (0.63 V, 100 C). The ACE arithmetic encoder specification and t
 function, ports and registers. Figures name the run that made them. Figures of ``ace`` from run r18 are those of
 release 1.1.1, whose pins, LEF, RTL and constraints ``ace`` keeps apart from the release queue of six records (run
 r21). Runs r24, r27 and r30 are ``ace`` with that queue. Release 2.0 is commit 4e89a1a, built clean by run r30
-(``ace``) and run r29 (``ace2``), each giving SIGNOFF PASS and release SIGNOFF PASS. Runs r32 (``ace2``) and r33
-(``ace``) are the clean builds of the port repairs after release 2.0 (mask drain of the release queues, TKEEP = 0
-TLAST beats without a lost cycle, CTRL under the config reset, shift-mode Liberty views), signed off at commit
-67d52ed, each giving SIGNOFF PASS and release SIGNOFF PASS.
+(``ace``) and run r29 (``ace2``), each giving SIGNOFF PASS and release SIGNOFF PASS. Runs r35 (``ace2``) and r36
+(``ace``) are the clean builds of commit 8fcaea3, which carries the port repairs after release 2.0 (mask drain of the
+release queues, TKEEP = 0 TLAST beats without a lost cycle, CTRL under the config reset, shift-mode Liberty views)
+and the settled release of pending runs, signed off at commit f667c15, each giving SIGNOFF PASS.
 Coordinates are in um from the die's lower left corner.
 
 Outline
@@ -146,19 +146,19 @@ holds the registers at the ports within 55.5 ps (``clk``) and 111.1 ps (``cfg_cl
 ===============================================  ==========================  ===
 Clock figure                                     Value                       Run
 ===============================================  ==========================  ===
-``clk``, mean register arrival, SS / TT / FF     306.9 / 232.7 / 191.0 ps    r33
-``cfg_clk``, the same                            291.1 / 221.0 / 181.3 ps    r33
-port skew (sign-off, SS), ``clk``, ``cfg_clk``   22.6 and 1.5 ps             r33
-worst clock-pin slew at TT (sign-off)            28.2 ps                     r33
+``clk``, mean register arrival, SS / TT / FF     312.5 / 237.4 / 195.2 ps    r36
+``cfg_clk``, the same                            296.4 / 224.9 / 184.8 ps    r36
+port skew (sign-off, SS), ``clk``, ``cfg_clk``   23.1 and 2.3 ps             r36
+worst clock-pin slew at TT (sign-off)            33.6 ps                     r36
 ===============================================  ==========================  ===
 
 The arrivals are from the routed clock report (``make clock-report-routed``), from the port without a driver.
-``cfg_clk`` arrives 15.8, 11.7 and 9.7 ps before ``clk`` at SS, TT and FF (r33; 18.5, 14.6 and 12.7 ps in r30), more
-than the 10 ps the trees are balanced to at SS and TT. The clock tree stage matched the two within 1 ps on estimated
+``cfg_clk`` arrives 16.1, 12.5 and 10.4 ps before ``clk`` at SS, TT and FF (r36), more than the 10 ps the trees are
+balanced to. The clock tree stage matched the two within 1 ps on estimated
 wires, but it estimates long clock wires with about 40% more capacitance than they extract with, and ``cfg_clk``'s
-delay chain carries more long wire than ``ace``'s ``clk`` tree. The routed clock report of r33 gives +22.3 ps of hold
+delay chain carries more long wire than ``ace``'s ``clk`` tree. The routed clock report of r36 gives +5.6 ps of hold
 at FF on paths from ``cfg_clk`` to ``clk``. The record of the cause is ``runs/r24-cfg-clk-gap.rst``. ``ace2`` keeps
-the two within 1.4 ps (see Two-lane block ``ace2``).
+the two within 2.9 ps (see Two-lane block ``ace2``).
 
 Hold does not lean on the chip's clock drivers. The flow repairs hold with no driving cell on any port, the case in
 which data reaches the inputs earliest against the clocks, and the timing views are written from constraints without
@@ -360,8 +360,9 @@ macros and 1.8 GB/s at one byte per cycle on each lane. Its function, clocks, mo
 west-edge pin order are those of ``ace``, and ``m_axis_tid`` carries the lane. Both levels' views name the cell
 ``ace`` (LEF macro, Liberty cell and netlist module), so a chip library holds one of the two, or renames one when both
 are used. Figures below name their run. r29 is the release run of ``ace2`` for release 2.0: a clean ``make
-ace2-signoff`` of commit 4e89a1a and the release bars on its build, both SIGNOFF PASS. r32 is the clean build of
-the port repairs: ``make ace2-signoff`` of commit 67d52ed and the release bars on its build, both SIGNOFF PASS.
+ace2-signoff`` of commit 4e89a1a and the release bars on its build, both SIGNOFF PASS. r35 is the clean build
+of the port repairs and the settled release: ``make ace2-signoff`` of commit 8fcaea3, signed off at commit f667c15
+with SIGNOFF PASS.
 
 Outline and power
 ~~~~~~~~~~~~~~~~~
@@ -384,12 +385,12 @@ feed points       VDD at y = 10, 30, 50 and 70 on each VDD strap (224), VSS at y
 ======================  =====================================================  ===
 Figure                  Value                                                  Run
 ======================  =====================================================  ===
-power                   88.6 mW at TT (0.70 V), func mode, workload, estimate  r32
+power                   89.0 mW at TT (0.70 V), func mode, workload, estimate  r35
 register files          54.2 mW, estimate                                      r29
 clock tree              12.9 mW                                                r29
 flops, other logic      13.7 mW and 7.5 mW                                     r29
 leakage                 1.1 mW                                                 r29
-static drop, worst      13.8 mV (1.97%) on VSS, 12.2 mV (1.75%) on VDD         r32
+static drop, worst      13.8 mV (1.97%) on VSS, 12.2 mV (1.75%) on VDD         r35
 ======================  =====================================================  ===
 
 The register files have a typical-only Liberty. Sign-off adds their stated power (2.5 mW for a 128x64, 1.8 mW for a
@@ -407,12 +408,12 @@ ace2-clock-report-routed``).
 =======  ==============  ==================  ==========  ===
 Corner   ``clk`` (ps)    ``cfg_clk`` (ps)    Gap (ps)    Run
 =======  ==============  ==================  ==========  ===
-SS       371.8           370.7               1.1         r32
-TT       283.5           284.3               0.8         r32
-FF       233.5           234.9               1.4         r32
+SS       372.3           369.4               2.9         r35
+TT       284.8           283.3               1.5         r35
+FF       234.9           234.0               0.9         r35
 =======  ==============  ==================  ==========  ===
 
-Setup is +23.0 ps at SS and hold +5.2 ps at FF (r32; +23.5 and +4.3 ps in r29).
+Setup is +15.2 ps at SS and hold +4.2 ps at FF (r35).
 
 Feeding both lanes
 ~~~~~~~~~~~~~~~~~~
@@ -429,8 +430,8 @@ input port takes one beat per cycle, and a beat serves one lane.
 
 Short blocks are limited by the output port, because every block ends eight substreams with one last beat each and
 the port takes one beat per cycle. With blocks of n < 16 bytes on both lanes the rate is 2n bytes per 16 output
-beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 954 MB/s on its short-block case and 0 cycles
-lost per block change (r32; 991 MB/s on the short-block case in r29).
+beats, 112.5 x n MB/s. On the workload the bench measured 1,803 MB/s, 964 MB/s on its short-block case and 0 cycles
+lost per block change (r35).
 
 Pending 0xFF bytes leave as soon as no carry can reach them, so blocks of 0xFF bytes, DNA bases or lowercase letters
 followed by random blocks lose no cycle on either lane (run r37). A lane still stalls behind a run that waits while a

@@ -431,11 +431,11 @@ other rising edge of ``clk``. The two clocks are timed together as synchronous c
 core period. No synchronizer sits on these paths. The two trees are balanced against each other, and their mean
 register arrivals should lie within 10 ps at SS, TT and FF on the extracted layout.
 
-``ace2`` meets this (1.1, 0.8 and 1.4 ps at SS, TT and FF, run r32). ``ace`` does not at SS and TT: its ``cfg_clk``
-arrives 15.8, 11.7 and 9.7 ps before ``clk`` (run r33; 18.5, 14.6 and 12.7 ps in run r30). The clock tree stage balances the trees on estimated wires, and estimates
+``ace2`` meets this (2.9, 1.5 and 0.9 ps at SS, TT and FF, run r35). ``ace`` does not: its ``cfg_clk``
+arrives 16.1, 12.5 and 10.4 ps before ``clk`` (run r36). The clock tree stage balances the trees on estimated wires, and estimates
 long clock wires with about 40% more capacitance than they extract with. ``cfg_clk``'s delay chain carries more long
 wire than ``ace``'s narrow ``clk`` tree, so it gains more once routed. On ``ace2`` the wider ``clk`` tree gains about
-as much, and the error cancels. Paths from ``cfg_clk`` to ``clk`` keep +22.3 ps of hold at FF on ``ace`` (run r33). Solving the
+as much, and the error cancels. Paths from ``cfg_clk`` to ``clk`` keep +5.6 ps of hold at FF on ``ace`` (run r36). Solving the
 balance on one extracted clock wire model cut ``ace``'s routed gap to 11.9 ps at SS and 7.2 ps at FF, not below
 10 ps, and was not adopted (run r31).
 
@@ -602,7 +602,7 @@ The outline was fixed at RTL freeze from the netlist of that time (53.06% at the
 
 The 53% is the starting utilization that sized the outline, not a figure that holds today. The release queue of six
 records (run r21) is a recorded RTL change made after the freeze for a failing throughput target, and its cells go
-inside the fixed outline. With it and its mask drain, ``ace`` fills 56.97% of its core at the floorplan (run r33). The floorplan check
+inside the fixed outline. With it, its mask drain and the settled release, ``ace`` fills 57.42% of its core at the floorplan (run r36). The floorplan check
 holds the outline to its frozen die and core sizes, 200 rows and 4:1, and prints the utilization as a figure.
 
 Placement
@@ -995,8 +995,8 @@ to 0.030 um below the north core edge, because their origins snap down to the M4
      - 308.394 x 80.190 um (24,730 um2)
 
 The outline was fixed at the first floorplan of ``ace2`` (run r20), and the floorplan script sets it as a constant.
-The release queue of six records (run r21) and its mask drain (run r32) added cell area inside it, so ``ace2`` now
-fills 56.73% of its core at the floorplan (run r32), against the 52.99% that sized it. The floorplan check holds the outline to its
+The release queue of six records (run r21), its mask drain (run r32) and the settled release (run r35) added cell
+area inside it, so ``ace2`` now fills 57.48% of its core at the floorplan (run r35), against the 52.99% that sized it. The floorplan check holds the outline to its
 frozen die and core sizes and 281 rows, and prints the utilization as a figure.
 
 Floorplan

@@ -236,3 +236,12 @@ Clean clones of commit 08c350f side by side: ``ace2`` at 10 threads on CPUs 0-9 
 99.2, ECO 54.0) and 64 min more for the sign-off command beside the own checks; ``ace`` took 244 min to the views
 (detailed route 125.2, ECO 78.2 with a 19.4 min pause for memory) and 43 min more. The detailed routes took about
 twice as long as in r29 and r30, which ran on a 15-core AMD EPYC; these ran on a 15-core Intel Xeon at 2.0 GHz.
+
+Runs r35 and r36
+----------------
+
+Clean clones of commit 8fcaea3 side by side: ``ace2`` at 10 threads on CPUs 0-9 and ``ace`` at 5 threads on CPUs
+10-14. The table by stage is in ``runs/r35-r37-settled-release.rst``. ``ace2`` took 244 min to the views (detailed
+route 106.9, ECO 60.4) and 62 min more for the sign-off command beside the own checks; ``ace`` took 248 min to the
+views (detailed route 104.4, ECO 99.3 with a 41.7 min pause for memory) and 41 min more. A ``.ci/run``
+ran beside the first hour. The machine was again a 15-core Intel Xeon at 2.0 GHz.

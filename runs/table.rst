@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in runs r27, r30 and r33 for ``ace`` and in runs r23, r26, r29 and r32 for ``ace2`` (r29 and r30 wrote the figures of r26 and r27 again, unchanged), and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
+Every run that decided something, with the stage it reached. ``runs/signoff.csv`` is written by ``signoff run --record``, in runs r27, r30, r33 and r36 for ``ace`` and in runs r23, r26, r29, r32 and r35 for ``ace2`` (r29 and r30 wrote the figures of r26 and r27 again, unchanged), and holds the figures that the record check compares. Slack is setup at SS unless marked. Hold before a clock
 tree is taken with ideal clocks and is not a result. Overflow and DRC counts come from routing and are empty before it.
 
 .. list-table::
@@ -387,3 +387,33 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      -
      -
      - r32-r34-port-repairs
+   * - r35, ``ace2`` with the settled release, clean clone
+     - 8fcaea3, signed off at f667c15
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - +15.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 11,858.3 (cells)
+     - r35-r37-settled-release
+   * - r36, ``ace`` with the settled release, clean clone
+     - 8fcaea3, signed off at f667c15
+     - GDS, views with the shift views, sign-off (SIGNOFF PASS), every own check
+     - +21.4
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 6,112.3 (cells)
+     - r35-r37-settled-release
+   * - r37, tests of the settled release on the RTL before it (c5077b4) and after it (5001d9f); queue model
+     - 2ca5c8e (tests)
+     - RTL simulation, cycle model, rate bench with ``+max_span_lost``
+     -
+     -
+     -
+     -
+     -
+     -
+     - r35-r37-settled-release

@@ -13,41 +13,43 @@ RTL builds at two lane counts from one source, and both builds name their cell `
 
 ![routed ace2](doc/ace2_route.png)
 
-The routed `ace2` of run r32 (built from commit 08c350f, after the ECO), drawn by `make ace2-final-picture` (`flow/picture.py`) with the cells coloured by unit along the data flow (input stage brown, lane control gold,
+The routed `ace2` of run r35 (built from commit 8fcaea3, after the ECO), drawn by `make ace2-final-picture` (`flow/picture.py`) with the cells coloured by unit along the data flow (input stage brown, lane control gold,
 level 0-3 coders blue, level 4-7 coders cyan beside their register files, packers green, merges red and orange,
 configuration purple, clock tree black).
 
 ## State at this commit
 
-The RTL and flow after release 2.0 carry repairs at the ports of both levels (runs r32 to r34,
-`runs/r32-r34-port-repairs.rst`): the release queues drain a pending run at up to eight bytes per cycle, a TKEEP = 0
-TLAST beat queued behind a block's last byte costs no cycle, CTRL's order bits read 0 from the edge at which the
-config reset takes effect, the hand-off views add Liberty models of the shift mode at SS, TT and FF, and the loop
-report fails on a negative loop slack. Both levels were laid out again from clean clones of commit 08c350f and
-signed off at commit 67d52ed, which changes only tests, their sign-off runs and documents (no stage stamp changed):
-r32 (`ace2`) and r33 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the lock beside it) with every own check passing, and `signoff run --release` on each build gave SIGNOFF PASS (29 checks, record 22 of 22
-and 21 of 21). Later commits change documents and run records only. No release number was given to these builds.
+A pending run of 0xFF bytes now leaves as soon as no carry can reach it (runs r35 to r37,
+`runs/r35-r37-settled-release.rst`). Each level flags a decision whose interval ends at or below the carry boundary
+(`low + range` <= 512), and its packer then releases the cache and its run at once instead of keeping them until the
+next byte other than 0xFF. A level whose bit stays 1 no longer holds its whole substream until the flush, so head
+blocks of 0xFF bytes, DNA bases and lowercase letters followed by random blocks lose no cycle on either level. Both
+levels were laid out again from clean clones of
+commit 8fcaea3 and signed off at commit f667c15, which adds only tests, their sign-off runs and documents (no stage stamp changed): r35
+(`ace2`) and r36 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the
+lock beside it) with every own check passing. The release bars (`signoff run --release`) were started on both
+builds after sign-off, and their verdicts are not part of this commit. No release number was given to these builds.
 
 ## Targets and results
 
-Each figure names its run: r32 (`ace2`) and r33 (`ace`) are the layout runs of the repairs, r34 the tests of them.
+Each figure names its run: r35 (`ace2`) and r36 (`ace`) are the layout runs of the settled release, r37 the tests of it.
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r32) | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r33) | sign-off |
-| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +23.0 ps (r32) | +15.3 ps (r33) | sign-off slack |
-| Hold | non-negative at SS, TT and FF | +5.2 ps at FF (r32) | +3.8 ps at FF (r33) | sign-off slack |
-| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.035 ns (r32) | 8 of 8, worst +0.015 ns (r33) | `make loops-routed` |
-| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r32); 1,800.1 MB/s at the coders on the workload; 149 cycles lost per lane on a 65,536-byte letter block followed by random blocks, a listed miss (r34) | 901 MB/s, 0 cycles lost per block change (r33); 57 cycles lost on the letter stream, a listed miss (r34) | sign-off goals, `tests/coded_rate` |
-| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 86,987 at synthesis (3.6% over the estimate), 83,480 at placement, 80,970 at sign-off without buffers and ties (r32) | 44,872 at synthesis, 43,174 at placement, 41,765 at sign-off without buffers and ties (r33) | sign-off size |
-| Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 56.73% today (r32) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 56.97% today (r33) | sign-off goals, floorplan check |
-| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 1.1, 0.8 and 1.4 ps (r32) | 15.8, 11.7 and 9.7 ps, `cfg_clk` early (r33), open | routed clock report |
-| Power | estimate on the workload | 88.6 mW (r32) | 44.7 mW (r33) | sign-off power |
-| SLVT share | at most 25% | 0.34% (r32) | 0.20% (r33) | `make vt-share` |
-| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r32) | 8 chains, 10 latches, tracer and shift pass (r33) | own checks |
+| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r35); release bars not recorded | SIGNOFF PASS, 28 checks (r36); release bars not recorded | sign-off |
+| Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +15.2 ps (r35) | +21.4 ps (r36) | sign-off slack |
+| Hold | non-negative at SS, TT and FF | +4.2 ps at FF (r35) | +2.7 ps at FF (r36) | sign-off slack |
+| Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.044 ns (r35) | 8 of 8, worst +0.040 ns (r36) | `make loops-routed` |
+| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r35); 1,800.1 MB/s at the coders on the workload; no cycle lost behind blocks of 0xFF bytes, DNA bases or letters; 99 cycles lost per lane on a block chosen against the coder's state, a listed miss (r37) | 901 MB/s, 0 cycles lost per block change (r36); no cycle lost behind blocks of 0xFF bytes, DNA bases or letters; 32 cycles lost on a block chosen against the coder's state, a listed miss (r37) | sign-off goals, `tests/coded_rate` |
+| Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 87,818 at synthesis (4.5% over the estimate), 88,333 placed at sign-off, 82,263 without buffers and ties (r35) | 45,230 at synthesis, 45,902 placed at sign-off, 42,413 without buffers and ties (r36) | sign-off size |
+| Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 57.48% today (r35) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 57.42% today (r36) | sign-off goals, floorplan check |
+| `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 2.9, 1.5 and 0.9 ps (r35) | 16.1, 12.5 and 10.4 ps, `cfg_clk` early (r36), open | routed clock report |
+| Power | estimate on the workload | 89.0 mW (r35) | 44.9 mW (r36) | sign-off power |
+| SLVT share | at most 25% | 0.22% (r35) | 0.46% (r36) | `make vt-share` |
+| Scan | eight chains, a lock-up latch at each crossing | 8 chains, 19 latches, tracer and shift pass (r35) | 8 chains, 10 latches, tracer and shift pass (r36) | own checks |
 
-The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21)
-and its drain registers (r32), recorded RTL changes made after the freeze. The 53% sized each outline, and the
+The utilization at the floorplan is over 53% on both levels because of the release queue of six records (run r21),
+its drain registers (r32) and the settled release (r35), recorded RTL changes made after the freeze. The 53% sized each outline, and the
 outlines stay fixed because their LEF views are the chip's contract. Nothing here meets 53% today.
 
 ## Releases
@@ -71,46 +73,53 @@ Closed:
   flow from synthesis to GDS, ECO and hand-off views, and the sign-off configuration of each level.
 - Releases 1.0 to 1.1.1 of `ace`, each signed off by a clean run, and release 2.0 of both levels from clean runs of
   one commit (r29, r30).
+- The settled release of r35 to r37: head blocks of 16,384 and 65,536 bytes of 0xFF, 65,536 DNA bases and 65,536
+  lowercase letters, each followed by random blocks, lose no cycle on either level (`tests/coded_rate`, r37). The
+  sign-off bench runs the 16,384-byte case and fails on any cycle lost over the whole case.
 - The port repairs of r32 to r34, each with a test that fails on the release 2.0 RTL and passes now: TKEEP = 0 TLAST
   beats cost no cycle (`tests/coded_rate`: 0 lost on every such case, 299 lost on `tlast_empty` before), a block
-  accepted after the config reset takes effect uses order-0 (`tests/config_reset`), and the pending-run drain cut the
-  loss on the letter stream from 328 to 57 cycles (`ace`) and 149 per lane (`ace2`).
+  accepted after the config reset takes effect uses order-0 (`tests/config_reset`), and the pending runs drain at up
+  to eight bytes per cycle.
 - Liberty views of the shift mode at SS, TT and FF (`ace_shift_<corner>.lib`) beside the func ones; a view session
   fails when a shift view lacks the scan arcs (r32: 17 scan pins, no arc missing at any corner).
 - The loop report fails on any negative loop slack, and its self-test shows it failing at a 400 ps clock.
 - The floorplan check holds each level to its frozen outline and prints the utilization as a figure.
 - The ECO takes every new cell's pin access from a placed twin, so its router runs no pin access.
-- Mutants: `ace2` 30 of 30 and 19 of 20 in control logic, `ace` 30 of 30 and 19 of 20 (r32, r33). The new case
-  `tlast_late_long` killed `ace2`'s feed survivor (r34). `ace`'s survivor is proved unable to change an output
-  (`make mutant-proof`).
+- Mutants: `ace2` 30 of 30 and 19 of 20 in control logic (r35), `ace` 30 of 30 and 18 of 20 (r36), both over the
+  bars of 26 and 14.
 - Own checks, each seen to fail on a bad input: floorplan and outline, chain tracer and shift simulation,
   four-state reset, Vt share, loop report, view slack, LEF coverage, pin slots, random-start runs, coded rate,
   queue model and records, mutant proof.
 
 Open:
 
-- One byte per cycle per lane is not met when a substream holds a long run of pending 0xFF bytes: a 65,536-byte
-  block of lowercase letters followed by random blocks loses 57 cycles on `ace` and 149 on each lane of `ace2` at
-  the coders (r34), because the run leaves through the shared 64-bit output while the next block's records fill the
-  queue of six. The ACE encoder interface, section Throughput, states the run length under which the rate holds
-  (256 bytes with one lane, 112 with two); no queue of practical depth removes the loss (about 14 records on `ace`
-  and 32 on `ace2` would). Listed in `tb/pending` as `coded_rate`.
-- `ace2`'s control mutant 99 survives: a packer that spends an idle drain cycle after each record without a run.
-  It changes only the cycle of beats on `m_axis` (1,518 to 2,874 beats moved on four rate cases in a copy with the
-  change in all packers, r34), and no bench checks the cycle of each output beat against a model.
-- `ace2`'s short-block figure at the bench fell from 991 MB/s (r29) to 954 MB/s (r32); the goal of that figure is
+- One byte per cycle per lane is missed on bytes chosen against the coder's state. While a level's interval
+  straddles the carry boundary its 0xFF bytes cannot leave, and such bytes can hold it there for a whole block. A
+  16,384-byte block of them followed by random blocks loses 32 cycles on `ace` (898.9 MB/s) and 99 on each lane of
+  `ace2` (896.5 MB/s) at the coders (r37), because the run leaves at the flush through the shared 64-bit output while
+  the next block's records fill the queue of six. Listed in `tb/pending` as `coded_rate`; the ACE encoder interface,
+  section Throughput, states it as a miss.
+- `ace2`'s control mutant 101 survives (r35): a packer that spends an idle drain cycle after each record without a
+  run. It changes only the cycle of beats on `m_axis` (1,518 to 2,874 beats moved on four rate cases in a copy with
+  the change in all packers, r34), and no bench checks the cycle of each output beat against a model.
+- `ace`'s control mutants 98 and 106 survive (r36), with no better test written. Mutant 98 writes every queue entry
+  but the pushed one with the pushed record's ones bit in every cycle (lane 0, level 7); it shows only when a carry
+  record with a run waits in the queue, which the sign-off bench does not reach there, and the case of
+  `tests/queue_records` does not catch it on one lane. Mutant 106 changes the staging fill that a run past the end
+  of its beat leaves (lane 0, level 3); it is neither caught nor proved.
+- `ace2`'s short-block figure at the bench is 964 MB/s (r35) against 991 MB/s in r29; the goal of that figure is
   not set, and the cause was not traced.
-- `ace`'s `cfg_clk` arrives 15.8, 11.7 and 9.7 ps before `clk` at SS, TT and FF on its extracted layout (r33), over
-  the 10 ps asked at SS and TT. The clock tree stage overestimates the capacitance of long clock wires, and
-  `cfg_clk`'s delay chain has more of them than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Paths between the
-  clocks keep +22.3 ps of hold at FF (r33). A trial solving the balance on extracted clock RC cut the routed gap to
-  11.9 ps at SS only, and was not adopted (r31).
-- `ace`'s setup slack fell from +36.5 ps (r30) to +15.3 ps (r33), on a level 6 coder path, and its worst decision
-  loop from +0.061 to +0.015 ns; both are met, and the cause was not traced.
+- `ace`'s `cfg_clk` arrives 16.1, 12.5 and 10.4 ps before `clk` at SS, TT and FF on its extracted layout (r36), over
+  the 10 ps asked at every corner. The clock tree stage overestimates the capacitance of long clock wires, and
+  `cfg_clk`'s delay chain has more of them than `ace`'s `clk` tree (`runs/r24-cfg-clk-gap.rst`). Paths from
+  `cfg_clk` to `clk` keep +5.6 ps of hold at FF (r36). A trial solving the balance on extracted clock RC cut the
+  routed gap to 11.9 ps at SS only, and was not adopted (r31).
+- `ace2`'s setup slack is +15.2 ps (r35) against +23.0 ps in r32, now on a level 6 coder path; it is met, and the
+  cause was not traced beyond the new placement.
 - On `ace`, random start 2 leaves every packer check true before the first reset, so the gating of those checks is
   exercised from start 1 only; the self-test requires one of the two starts to catch the ungated copy (r28).
-- The ECO's router walks every routing window of the block in each iteration (54.0 min for `ace2`'s ECO stage at 10
-  threads, r32).
+- The ECO's router walks every routing window of the block in each iteration (60.4 min for `ace2`'s ECO stage at 10
+  threads, r35).
 - Timing and power through the register files rest on their typical-only Liberty and stated power, so they are
   estimates. The GDS has no layout for the register files; DRC and LVS take them as their LEF pins.
 
@@ -124,7 +133,7 @@ with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, a 
 
 The test command is `make ci`, which `.ci/run` calls. It runs `ace` on CPUs 0-6 and `ace2` on CPUs 7-14 side by side:
 the bench, mutants and coverage of `ace`, the bench, coded rate, queue tests and mutant proof of `ace2`, and for each
-the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 67d52ed passed in 41 min 28 s with an empty HOME, beside the end of the sign-off runs of r32 and r33 and their release bars (later commits change only documents and run records); on commit 305f3f7, beside no other run, it took 23 min 55 s.
+the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 2ca5c8e passed in 37 min 21 s with an empty HOME, beside the first hour of the layout runs r35 and r36 (later commits change only documents and run records); on commit 305f3f7, beside no other run, it took 23 min 55 s.
 
 | Command | What it does |
 | --- | --- |

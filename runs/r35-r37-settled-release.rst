@@ -167,7 +167,9 @@ Verdicts
 Both ``make LEVEL-signoff`` runs exited 0: SIGNOFF PASS with 28 checks passed (not applicable: lock, because no lock
 lies beside the clone; frozen, antenna, levels, faults, record) and every own check passing. ``--record`` wrote new
 figures to ``runs/signoff.csv`` (copied into the repository from the clones). Each clone then started ``signoff run
-signoff/LEVEL.toml --release`` with its own ``--out``; those verdicts are not part of this record.
+signoff/LEVEL.toml --release`` with its own ``--out``. On ``ace`` it gave SIGNOFF PASS (29 passed, record 21 of 21;
+not applicable: lock, frozen, antenna, levels, faults) in 27.6 min (21:58 to 22:26). The run on ``ace2`` had not ended
+when this record was written, and its verdict is not part of it.
 
 Figures
 ~~~~~~~

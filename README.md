@@ -27,8 +27,8 @@ blocks of 0xFF bytes, DNA bases and lowercase letters followed by random blocks 
 levels were laid out again from clean clones of
 commit 8fcaea3 and signed off at commit f667c15, which adds only tests, their sign-off runs and documents (no stage stamp changed): r35
 (`ace2`) and r36 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the
-lock beside it) with every own check passing. The release bars (`signoff run --release`) were started on both
-builds after sign-off, and their verdicts are not part of this commit. No release number was given to these builds.
+lock beside it) with every own check passing. The release bars (`signoff run --release`) gave SIGNOFF PASS on r36
+(29 checks, record 21 of 21); on r35 they were started and their verdict is not part of this commit. No release number was given to these builds.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Each figure names its run: r35 (`ace2`) and r36 (`ace`) are the layout runs of t
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r35); release bars not recorded | SIGNOFF PASS, 28 checks (r36); release bars not recorded | sign-off |
+| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r35); release bars not recorded | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r36) | sign-off |
 | Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +15.2 ps (r35) | +21.4 ps (r36) | sign-off slack |
 | Hold | non-negative at SS, TT and FF | +4.2 ps at FF (r35) | +2.7 ps at FF (r36) | sign-off slack |
 | Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.044 ns (r35) | 8 of 8, worst +0.040 ns (r36) | `make loops-routed` |

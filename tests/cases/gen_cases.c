@@ -17,7 +17,18 @@ enum {
     KIND_END = 15
 };
 
-enum { FORMULA_RUNS = 0, FORMULA_RANDOM = 1, FORMULA_TEXT = 2, FORMULA_LETTERS = 3, FORMULA_ONES = 4, FORMULA_DNA = 5 };
+enum {
+    FORMULA_RUNS = 0,
+    FORMULA_RANDOM = 1,
+    FORMULA_TEXT = 2,
+    FORMULA_LETTERS = 3,
+    FORMULA_ONES = 4,
+    FORMULA_DNA = 5,
+    FORMULA_FLOAT32 = 6,
+    FORMULA_RGB = 7,
+    FORMULA_ALTERNATING = 8,
+    FORMULA_UTF16 = 9
+};
 
 typedef struct {
     uint32_t high;  /* bits 95:64 */
@@ -76,6 +87,8 @@ static uint32_t mix(uint32_t seed, uint32_t index)
 static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
 {
     static const uint8_t bases[] = {0x61, 0x63, 0x67, 0x74};
+    static const uint8_t float32_one[] = {0x00, 0x00, 0x80, 0x3F};
+    static const uint8_t colour[] = {0x33, 0x99, 0xCC};
 
     switch (formula) {
     case FORMULA_RUNS:
@@ -88,6 +101,14 @@ static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
         return 0xFF;
     case FORMULA_DNA:
         return bases[mix(seed, index) >> 30];
+    case FORMULA_FLOAT32:
+        return float32_one[index & 3];
+    case FORMULA_RGB:
+        return colour[index % 3];
+    case FORMULA_ALTERNATING:
+        return (uint8_t)(index & 1 ? 0xFF : 0x00);
+    case FORMULA_UTF16:
+        return (uint8_t)(index & 1 ? 0x00 : 0x61 + mix(seed, index >> 1) % 26);
     default:
         return (uint8_t)(0x60 | mix(seed, index) >> 28);
     }
@@ -1370,6 +1391,10 @@ int main(void)
     case_head_then_random("ones_64k_then_random", FORMULA_ONES, ACE_BLOCK_MAX);
     case_head_then_random("dna_then_random", FORMULA_DNA, ACE_BLOCK_MAX);
     case_straddle_then_random();
+    case_head_then_random("float32_then_random", FORMULA_FLOAT32, ACE_BLOCK_MAX);
+    case_head_then_random("rgb_then_random", FORMULA_RGB, ACE_BLOCK_MAX);
+    case_head_then_random("alternating_then_random", FORMULA_ALTERNATING, ACE_BLOCK_MAX);
+    case_head_then_random("utf16_then_random", FORMULA_UTF16, ACE_BLOCK_MAX);
     case_tlast_empty();
     case_tlast_empty_sparse();
     case_config_reset_order();

@@ -143,6 +143,25 @@ module ace_rate_tb;
     end
     if (formula == 4)
       return 8'hFF;
+    if (formula == 6)
+      case (index & 3)
+        0, 1: return 8'h00;
+        2: return 8'h80;
+        default: return 8'h3F;
+      endcase
+    if (formula == 7)
+      case (index % 3)
+        0: return 8'h33;
+        1: return 8'h99;
+        default: return 8'hCC;
+      endcase
+    if (formula == 8)
+      return index[0] ? 8'hFF : 8'h00;
+    if (formula == 9) begin
+      if (index[0])
+        return 8'h00;
+      index = index >> 1;
+    end
     h = index * 32'h9E37_79B1 + key * 32'h7F4A_7C15;
     h = h ^ (h >> 15);
     h = h * 32'h85EB_CA77;
@@ -151,7 +170,7 @@ module ace_rate_tb;
     h = h ^ (h >> 16);
     if (formula == 1)
       return h[31:24];
-    if (formula == 3)
+    if (formula == 3 || formula == 9)
       return 8'(32'h61 + h % 26);
     if (formula == 5)
       case (h[31:30])

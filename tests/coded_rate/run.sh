@@ -298,7 +298,9 @@ ran=
 # such level would hold its substream (up to 359 bytes) until the flush if its
 # settled interval did not release the bytes at once. The straddle block keeps
 # every level's interval across the carry boundary, where no byte can leave
-# early, and tb/pending lists it. Blocks closed by a TKEEP = 0 beat with TLAST,
+# early. Periodic blocks (float32 1.0, one RGB colour, 0x00 and 0xFF
+# alternating, UTF-16 letters) hold some levels there for the whole block,
+# with runs of up to 6,108 bytes. tb/pending lists these runs. Blocks closed by a TKEEP = 0 beat with TLAST,
 # after full beats, after single 8-byte beats, after beats of one kept byte on
 # average, and after a 65,536-byte split, where the lane absorbs the beat. The
 # same blocks with TLAST on their last data beat show the rate without the
@@ -317,6 +319,10 @@ for level in ace ace2; do
           "ones_64k_then_random +case=ones_64k_then_random +beat_bytes=1"
           "dna_then_random +case=dna_then_random +beat_bytes=1"
           "straddle_then_random +case=straddle_then_random +beat_bytes=1"
+          "float32_then_random +case=float32_then_random +beat_bytes=1"
+          "rgb_then_random +case=rgb_then_random +beat_bytes=1"
+          "alternating_then_random +case=alternating_then_random +beat_bytes=1"
+          "utf16_then_random +case=utf16_then_random +beat_bytes=1"
           "tlast_on_data +case=tlast_on_data"
           "tlast_empty +case=tlast_empty"
           "tlast_empty_short +case=tlast_empty_short +max_lost=0"
@@ -329,6 +335,10 @@ for level in ace ace2; do
           "ones_64k_then_random +case=ones_64k_then_random +beat_bytes=2"
           "dna_then_random +case=dna_then_random +beat_bytes=2"
           "straddle_then_random +case=straddle_then_random +beat_bytes=2"
+          "float32_then_random +case=float32_then_random +beat_bytes=2"
+          "rgb_then_random +case=rgb_then_random +beat_bytes=2"
+          "alternating_then_random +case=alternating_then_random +beat_bytes=2"
+          "utf16_then_random +case=utf16_then_random +beat_bytes=2"
           "tlast_empty_lanes2 +case=tlast_empty_lanes2"
           "tlast_empty_uniform +case=tlast_empty_uniform +max_lost=0"
           "tlast_absorbed +case=tlast_absorbed")

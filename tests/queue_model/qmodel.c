@@ -10,7 +10,7 @@
 
 #define LANES 2
 #define LEVELS ACE_LEVELS
-#define QUEUE_MAX 16
+#define QUEUE_MAX 512
 #define BINS 14
 #define MEAN_BLOCK 2176   /* mean of 8 * (32..512) beats */
 
@@ -153,11 +153,25 @@ static uint32_t mix(uint32_t seed, uint32_t index)
     return h;
 }
 
-enum { FORMULA_RUNS, FORMULA_RANDOM, FORMULA_TEXT, FORMULA_LETTERS, FORMULA_ONES, FORMULA_DNA, FORMULA_STRADDLE };
+enum {
+    FORMULA_RUNS,
+    FORMULA_RANDOM,
+    FORMULA_TEXT,
+    FORMULA_LETTERS,
+    FORMULA_ONES,
+    FORMULA_DNA,
+    FORMULA_STRADDLE,
+    FORMULA_FLOAT32,
+    FORMULA_RGB,
+    FORMULA_ALTERNATING,
+    FORMULA_UTF16
+};
 
 static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
 {
     static const uint8_t bases[] = {0x61, 0x63, 0x67, 0x74};
+    static const uint8_t float32_one[] = {0x00, 0x00, 0x80, 0x3F};
+    static const uint8_t colour[] = {0x33, 0x99, 0xCC};
 
     switch (formula) {
     case FORMULA_RUNS:
@@ -168,6 +182,14 @@ static uint8_t formula_byte(unsigned formula, unsigned seed, uint32_t index)
         return 0xFF;
     case FORMULA_DNA:
         return bases[mix(seed, index) >> 30];
+    case FORMULA_FLOAT32:
+        return float32_one[index & 3];
+    case FORMULA_RGB:
+        return colour[index % 3];
+    case FORMULA_ALTERNATING:
+        return (uint8_t)(index & 1 ? 0xFF : 0x00);
+    case FORMULA_UTF16:
+        return (uint8_t)(index & 1 ? 0x00 : 0x61 + mix(seed, index >> 1) % 26);
     default:
         return (uint8_t)(0x60 | mix(seed, index) >> 28);
     }
@@ -248,6 +270,10 @@ static const head_stream head_streams[] = {
     {"ones64k", FORMULA_ONES, 65536},
     {"dna", FORMULA_DNA, 65536},
     {"straddle", FORMULA_STRADDLE, 16384},
+    {"float32", FORMULA_FLOAT32, 65536},
+    {"rgb", FORMULA_RGB, 65536},
+    {"alternating", FORMULA_ALTERNATING, 65536},
+    {"utf16", FORMULA_UTF16, 65536},
 };
 
 static const char *stream_name = "workload";
@@ -816,7 +842,8 @@ static void report(void)
 static void usage(void)
 {
     fprintf(stderr,
-            "usage: qmodel [-s workload|text|random|letters|ones16k|ones64k|dna|straddle] [-d depth] [-n drain] [-m]\n"
+            "usage: qmodel [-s workload|text|random|letters|ones16k|ones64k|dna|straddle|float32|rgb|alternating|utf16]\n"
+            "              [-d depth] [-n drain] [-m]\n"
             "              [-l lanes] [-b lane_bytes] [-k block_size] [-j level:length] [-r record_file]\n"
             "              [-t trace_file] [-i] [-e]\n");
     exit(2);

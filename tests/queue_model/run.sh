@@ -112,7 +112,8 @@ depths=$(echo 4 6 $rtl_depth | tr ' ' '\n' | sort -nu | tr '\n' ' ')
 # The random stream is 24,000,000 bytes a lane in 2,048-byte blocks. The text-like stream draws workload blocks
 # (256 to 4,096 bytes) to about the same size. Each head stream is one long block and four random blocks of 2,048
 # bytes, on lane 0 alone and then on both lanes. The head is 65,536 lowercase letters, 16,384 or 65,536 bytes of
-# 0xFF, 65,536 DNA bases, or 16,384 bytes that keep every level across the carry boundary. Two runs go side by side.
+# 0xFF, 65,536 DNA bases, 16,384 bytes that keep every level across the carry boundary, or 65,536 bytes of periodic
+# data (float32 1.0, one RGB colour, 0x00 and 0xFF alternating, UTF-16 letters). Two runs go side by side.
 lane_bytes=24000000
 runs=""
 for depth in $depths; do
@@ -123,7 +124,8 @@ for stream in random text; do
     runs="$runs ${stream}_d$depth:-s:$stream:-d:$depth:-b:$lane_bytes:-m"
   done
 done
-head_streams="letters ones16k ones64k dna straddle"
+head_streams="letters ones16k ones64k dna straddle float32 rgb alternating utf16"
+held_streams="straddle float32 rgb alternating utf16"
 for stream in $head_streams; do
   for lanes in 1 2; do
     runs="$runs ${stream}_l${lanes}_d$rtl_depth:-s:$stream:-l:$lanes:-d:$rtl_depth:-m"
@@ -161,8 +163,8 @@ else
 fi
 
 # HEAD STREAMS
-# Settled releases leave no long run on the letter, 0xFF and DNA heads, so none of them may stall. The straddle head
-# keeps its runs until the flush and is shown for its figures alone.
+# Settled releases leave no long run on the letter, 0xFF and DNA heads, so none of them may stall. The straddle and
+# periodic heads keep their runs until the flush and are shown for their figures alone.
 printf "HEAD %-9s %5s %13s %7s %12s %9s\n" stream lanes stall_cycles events release_max tail_max
 stalled=""
 for stream in $head_streams; do
@@ -170,7 +172,7 @@ for stream in $head_streams; do
     name=${stream}_l${lanes}_d$rtl_depth
     printf "HEAD %-9s %5d %13s %7s %12s %9s\n" $stream $lanes "$(field $name stall_cycles)" "$(field $name events)" \
       "$(field $name release_max)" "$(field $name tail_max)"
-    if [ $stream != straddle ] && [ "$(field $name stall_cycles)" != 0 ]; then
+    if [[ " $held_streams " != *" $stream "* ]] && [ "$(field $name stall_cycles)" != 0 ]; then
       stalled="$stalled $stream/$lanes"
     fi
   done
@@ -218,6 +220,25 @@ for lanes in 1 2; do
   else
     fail "long runs on $lanes lanes"
   fi
+done
+
+# QUEUE NEEDED
+# The records that wait behind the held runs, with a queue deep enough that no lane stalls: the peak count of each
+# level and the largest of them. A stall at the deepest queue the model holds fails the run.
+deepest=510
+for stream in $held_streams; do
+  for lanes in 1 2; do
+    name=need_${stream}_l$lanes
+    if model $name -s $stream -l $lanes -d $deepest -m > /dev/null &&
+        [ "$(field $name stall_cycles)" = 0 ]; then
+      peaks=$(sed -n 's/^LANE lane=0 .* max_count=\([0-9,]*\) .*/\1/p' $work/$name.txt)
+      largest=$(echo $peaks | tr ',' '\n' | sort -n | tail -1)
+      echo "NEED stream=$stream lanes=$lanes records_per_level=$peaks largest=$largest"
+      passed=$((passed + 1))
+    else
+      fail "$stream on $lanes lanes: stalls at DEPTH $deepest, or no figures"
+    fi
+  done
 done
 
 # RUN LENGTHS

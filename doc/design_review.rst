@@ -137,12 +137,16 @@ runs) runs on the one-lane build, and ``tests/lanes2/run.sh`` runs it on a two-l
        queue could overflow. A decision that leaves ``low + range`` at 512 or less releases the cache and its run
        at once, since no later carry can reach them.
      - ``+test=workload``, ``tests/coded_rate`` (``letters_then_random``, ``ones_16k_then_random``,
-       ``ones_64k_then_random``, ``dna_then_random``, ``straddle_then_random``), the rate bench's
-       ``ones_16k_then_random`` run at sign-off
+       ``ones_64k_then_random``, ``dna_then_random``, ``float32_then_random``, ``rgb_then_random``,
+       ``alternating_then_random``, ``utf16_then_random``, ``straddle_then_random``), ``tests/queue_model``, the rate
+       bench's ``ones_16k_then_random`` run at sign-off
      - pass on the workload (901 MB/s with one lane). A settled decision releases the cache and its run at once, so
-       head blocks of letters, 0xFF bytes and DNA bases lose 0 cycles on both levels (run r37). A run that waits while the interval straddles a carry boundary still
-       stalls the lane: ``straddle_then_random`` loses 32 cycles on ``ace`` and 99 on each lane of ``ace2``
-       (run r37), a listed miss.
+       head blocks of letters, 0xFF bytes and DNA bases lose 0 cycles on both levels (run r37). A run that waits
+       while the interval straddles the carry boundary still stalls the lane, and periodic data holds a level there
+       for a whole block: after 65,536 bytes of float32 1.0 the lane loses 735 cycles on ``ace`` and 1,504 on each
+       lane of ``ace2``, and 32 to 424 and 99 to 883 after one RGB colour, alternating 0x00 and 0xFF, UTF-16 letters
+       or bytes chosen against the coder's state (run r38). A listed miss, with no fix: the queues would need up to
+       251 records per coder.
    * - d
      - A block's first beat is accepted while the lane is stalled, then CTRL is changed. The order was sampled when
        the byte reached the feed, so the accepted block took the new order.

@@ -435,9 +435,10 @@ lost per block change (r35).
 
 Pending 0xFF bytes leave as soon as no carry can reach them, so blocks of 0xFF bytes, DNA bases or lowercase letters
 followed by random blocks lose no cycle on either lane (run r37). A lane still stalls behind a run that waits while a
-level's interval straddles a carry boundary. Bytes chosen against the coder's state can hold a level there for a whole
-block, and such a block of 16,384 bytes followed by random blocks loses 99 cycles on each lane at the coders (run
-r37). This misses the rate of one byte per cycle (ACE encoder interface, section Throughput).
+level's interval straddles the carry boundary, and periodic data holds a level there for a whole block. After a
+65,536-byte block of float32 1.0 each lane loses 1,504 cycles at the coders (882.1 MB/s), and after one RGB colour,
+alternating 0x00 and 0xFF or UTF-16 letters 883, 853 and 102 cycles (run r38). This misses the rate of one byte per
+cycle, and the ACE encoder interface, section Throughput, gives the cases.
 
 Pins
 ~~~~

@@ -298,13 +298,45 @@ With ``LANES`` = 2 the block takes 1,800.2 MB/s when all of these hold:
 
 A block-serial source, which sends whole blocks to one lane at a time, gets about half the two-lane rate.
 
-The data itself sets no condition, but one kind of data misses the rate. Each substream's 0xFF bytes that wait for a
-possible carry leave as soon as the carry is ruled out. While a level's coding interval straddles a carry boundary
-they cannot leave, and once released they share the output with the next block, whose bytes on that level queue
-behind them. Ordinary data leaves the boundary within a few bytes (blocks of 0xFF bytes, DNA bases and lowercase
-letters lose no cycle), but bytes chosen against the coder's state can hold a level on it for a whole block. A
-16,384-byte block of such bytes, followed by random blocks, loses 32 cycles on one lane (898.9 MB/s) and 99 on each
-of two lanes (896.5 MB/s). Longer blocks of such bytes lose more.
+The rate also depends on the data. Each substream's 0xFF bytes that wait for a possible carry leave as soon as the
+carry is ruled out. While a level's coding interval straddles the carry boundary they cannot leave, and a run held
+there to the end of the block leaves at the flush, sharing the output with the next block, whose bytes on that level
+queue behind it. Random bytes, lowercase letters, DNA bases and blocks of 0xFF bytes leave the boundary within a few
+bytes and lose no cycle. Periodic data can hold a level on the boundary for the whole block, and the lane then loses
+cycles in the next block. These cases miss the rate of one byte per cycle. The table gives the loss at the coders for
+a 65,536-byte head block followed by four blocks of 2,048 random bytes, all order-0, with one kept byte per beat on
+one lane and two per beat on two lanes (TDEST alternating on every beat), run r38.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head block
+     - Longest pending run
+     - One lane
+     - Two lanes, each lane
+   * - float32 1.0 repeated (0x00, 0x00, 0x80, 0x3F)
+     - 6,108 bytes
+     - 735 cycles lost, 891.2 MB/s
+     - 1,504 cycles lost, 882.1 MB/s
+   * - one RGB colour repeated (0x33, 0x99, 0xCC)
+     - 678 bytes
+     - 424, 894.9 MB/s
+     - 883, 889.4 MB/s
+   * - 0x00 and 0xFF alternating
+     - 509 bytes
+     - 405, 895.2 MB/s
+     - 853, 889.8 MB/s
+   * - UTF-16LE lowercase letters (a random letter, then 0x00)
+     - 508 bytes
+     - 34, 899.7 MB/s
+     - 102, 898.8 MB/s
+   * - 16,384 bytes chosen against the coder's state
+     - 368 bytes
+     - 32, 898.9 MB/s
+     - 99, 896.5 MB/s
+
+A longer run loses more. Behind one run of n bytes with random data after it, one lane loses about (n - 280) / 8
+cycles.
 
 Registers
 ---------

@@ -351,16 +351,62 @@ stream of one lane cycle for cycle (32 cycles at level 0, run r37).
    * - the same on both lanes at once
      - 198 (both lanes)
      - 87, 368 bytes
+   * - a head block of 65,536 bytes of float32 1.0, then four blocks of 2,048 random bytes, one lane, both lanes
+     - 735, 3,008 (both lanes)
+     - 8, 6,108 bytes
+   * - the same with one RGB colour (0x33, 0x99, 0xCC)
+     - 424, 1,766
+     - 2, 678 bytes
+   * - the same with 0x00 and 0xFF alternating
+     - 405, 1,706
+     - 2, 509 bytes
+   * - the same with UTF-16LE lowercase letters
+     - 34, 204
+     - 2, 508 bytes
 
-A run now grows only while the level's interval straddles the carry boundary and every byte it completes is 0xFF,
-which ordinary data leaves within a few bytes. Bytes chosen against the coder's state can hold a level on the
-boundary for most of a block (level 0 straddles on 16,338 of the 16,384 head bytes above), and its run then leaves
-at the flush, when the next block's records arrive behind it. With one run of n bytes on one level and random data
-behind it, one lane does not stall up to n = 256 and stalls about (n - 280) / 8 cycles beyond (990 cycles for
-8,185 bytes). With such runs on both lanes at once each gets half of the output, and the lanes stall from n = 128
-(11 cycles, and 4,039 for 8,185 bytes, both lanes together). No queue of practical depth removes these stalls,
-because the output carries eight bytes per cycle for all substreams of both lanes. They miss the rate of one byte
-per cycle (ACE encoder interface, section Throughput).
+A run grows only while the level's interval straddles the carry boundary and every byte it completes is 0xFF. Random
+bytes, text-like blocks, DNA bases and blocks of 0xFF bytes leave the boundary within a few bytes. Periodic data can
+hold a level on it for the whole block, because the level's bits repeat with a short period, its probabilities adapt
+to that period, and its interval then cycles through a few states that all straddle the boundary. Bytes chosen
+against the coder's state do the same (level 0 straddles on 16,338 of the 16,384 head bytes above). The run then
+leaves at the flush while the next block's records on that level arrive behind it. With one run of n bytes on one
+level and random data behind it, one lane does not stall up to n = 256 and stalls about (n - 280) / 8 cycles beyond
+(990 cycles for 8,185 bytes). With such runs on both lanes at once each gets half of the output, and the lanes stall
+from n = 128 (11 cycles, and 4,039 for 8,185 bytes, both lanes together). These stalls miss the rate of one byte per
+cycle (ACE encoder interface, section Throughput). The RTL loses the same cycles as the model on every head block of
+the table (run r38).
+
+A deeper queue does not remove them at any size that the staging can hold. A run leaves at eight bytes per cycle at
+best, through the output that all substreams of both lanes share, and the coder behind it keeps coding, so the
+records that must wait grow with the run. With queues as deep as the model allows no lane stalls, and the records
+that wait on one level then peak at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head block, then four blocks of 2,048 random bytes
+     - One lane
+     - Both lanes, each lane
+   * - 65,536 bytes of float32 1.0 (level 2)
+     - 110
+     - 251
+   * - 65,536 bytes of one RGB colour (levels 2 to 7)
+     - 64
+     - 137
+   * - 65,536 bytes of 0x00 and 0xFF alternating (levels 1 to 7)
+     - 57
+     - 116
+   * - 65,536 UTF-16LE lowercase letters (level 2)
+     - 10
+     - 22
+   * - 16,384 bytes chosen against the coder's state (level 0)
+     - 10
+     - 22
+
+A record holds 26 bits, so a queue of 251 records on each of the sixteen coders would take about 104,000 flops, more
+than all the cells of ``ace2``, and a block can build runs up to the 40,962 bytes of a substream (section Byte output
+and carry resolution). The coded bytes, the 64-bit output that all substreams share and the block order of each
+substream are fixed, so these stalls stay as a listed miss. The peaks come from ``tests/queue_model`` (run r38).
 
 
 Staging and lane merge
@@ -895,10 +941,15 @@ the lane that is built, at least 900 MB/s with ``LANES`` = 1. The 1,800 MB/s of 
    * - one or two lanes, a head block of 65,536 lowercase letters, 65,536 DNA bases, or 16,384 or 65,536 bytes of
        0xFF, then four blocks of 2,048 random bytes, measured at the coders (run r37)
      - 900.1 MB/s on each lane, no cycle lost
+   * - one lane, a head block of 65,536 bytes of float32 1.0, one RGB colour, 0x00 and 0xFF alternating or UTF-16LE
+       lowercase letters, then four blocks of 2,048 random bytes, measured at the coders (run r38)
+     - 891.2 to 899.7 MB/s, 34 to 735 cycles lost behind the waiting runs, a miss
+   * - two lanes, the same stream on each lane (run r38)
+     - 882.1 to 898.8 MB/s on each lane, 102 to 1,504 cycles lost on each, a miss
    * - one lane, a head block of 16,384 bytes chosen to keep every level across a carry boundary, then four blocks of
-       2,048 random bytes, measured at the coders (run r37)
+       2,048 random bytes, measured at the coders (run r38)
      - 898.9 MB/s, 32 cycles lost behind the waiting runs (368 bytes on level 0), a miss
-   * - two lanes, the same stream on each lane (run r37)
+   * - two lanes, the same stream on each lane (run r38)
      - 896.5 MB/s on each lane, 99 cycles lost on each, a miss
    * - one lane, blocks of n < 8 bytes
      - n bytes per 8 output beats, 112.5 x n MB/s

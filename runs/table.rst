@@ -417,3 +417,13 @@ tree is taken with ideal clocks and is not a result. Overflow and DRC counts com
      -
      -
      - r35-r37-settled-release
+   * - r38, periodic head blocks in the rate bench and the cycle model, RTL of 8fcaea3
+     - edf9909 (tests)
+     - RTL simulation, cycle model
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38-periodic-data

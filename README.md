@@ -19,28 +19,46 @@ configuration purple, clock tree black).
 
 ## State at this commit
 
-A pending run of 0xFF bytes now leaves as soon as no carry can reach it (runs r35 to r37,
-`runs/r35-r37-settled-release.rst`). Each level flags a decision whose interval ends at or below the carry boundary
-(`low + range` <= 512), and its packer then releases the cache and its run at once instead of keeping them until the
-next byte other than 0xFF. A level whose bit stays 1 no longer holds its whole substream until the flush, so head
-blocks of 0xFF bytes, DNA bases and lowercase letters followed by random blocks lose no cycle on either level. Both
-levels were laid out again from clean clones of
-commit 8fcaea3 and signed off at commit f667c15, which adds only tests, their sign-off runs and documents (no stage stamp changed): r35
-(`ace2`) and r36 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is not applicable in a clone without the
-lock beside it) with every own check passing. The release bars (`signoff run --release`) gave SIGNOFF PASS on r36
-(29 checks, record 21 of 21); on r35 they were started and their verdict is not part of this commit. No release number was given to these builds.
+The design is not signed off. One miss stands in `tb/pending`: one byte per cycle per lane (`coded_rate`). While a
+level's coding interval straddles the carry boundary its completed bytes are 0xFF and wait for a possible carry, and
+periodic data holds a level there for a whole block. The run then leaves at the flush through the 64-bit output that
+all substreams share, while the next block's records on that level fill the queue of six and stall the lane. After a
+65,536-byte head block and four random blocks, the lane loses at the coders (run r38):
+
+| Head block | Longest run | `ace` | `ace2`, each lane |
+| --- | --- | --- | --- |
+| float32 1.0 | 6,108 bytes | 735 cycles, 891.2 MB/s | 1,504 cycles, 882.1 MB/s |
+| one RGB colour | 678 bytes | 424, 894.9 MB/s | 883, 889.4 MB/s |
+| 0x00 and 0xFF alternating | 509 bytes | 405, 895.2 MB/s | 853, 889.8 MB/s |
+| UTF-16 lowercase letters | 508 bytes | 34, 899.7 MB/s | 102, 898.8 MB/s |
+| 16,384 bytes chosen against the coder's state | 368 bytes | 32, 898.9 MB/s | 99, 896.5 MB/s |
+
+These are the best figures. Three changes made for the rate (the six-record queue of r21, the drain at eight bytes
+per cycle of r32, the settled release of r35) leave these losses, and no further one was built. Stall-free queues would have
+to hold the records made behind a run while it leaves, up to 251 records on one coder for these blocks
+(`tests/queue_model`, r38) and more for longer runs, far beyond the staging flops (`runs/r38-periodic-data.rst`).
+
+A pending run of 0xFF bytes leaves as soon as no carry can reach it (runs r35 to r37,
+`runs/r35-r37-settled-release.rst`), so head blocks of 0xFF bytes, DNA bases and lowercase letters followed by random
+blocks lose no cycle on either level. Both levels were laid out from clean clones of commit 8fcaea3, the RTL of this
+commit, and the sign-off command ran at commit f667c15, whose later changes are tests, their sign-off runs and
+documents (no stage stamp changed): r35 (`ace2`) and r36 (`ace`) each gave SIGNOFF PASS (28 checks; the lock check is
+not applicable in a clone without the lock beside it), and every own check passed. The release bars (`signoff run
+--release`) gave SIGNOFF PASS on r36 (29 checks, record 21 of 21); on r35 they were started and their verdict is not
+part of this commit. No release number was given to these builds.
 
 ## Targets and results
 
-Each figure names its run: r35 (`ace2`) and r36 (`ace`) are the layout runs of the settled release, r37 the tests of it.
+Each figure names its run: r35 (`ace2`) and r36 (`ace`) are the layout runs of the settled release, r37 the tests of it,
+r38 the tests of periodic data on the same RTL.
 
 | Target | Specification | `ace2` | `ace` | Source |
 | --- | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release PASS | SIGNOFF PASS, 28 checks (r35); release bars not recorded | SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r36) | sign-off |
+| Verdict | SIGNOFF PASS at every level and every own script passing, no listed miss | not signed off: one byte per cycle is a listed miss (r38); sign-off command SIGNOFF PASS, 28 checks (r35); release bars not recorded | not signed off: one byte per cycle is a listed miss (r38); sign-off command SIGNOFF PASS, 28 checks; release SIGNOFF PASS, 29 checks (r36) | sign-off, `tb/pending` |
 | Setup | 1.111 ns at SS, 5% OCV, 30 ps uncertainty | +15.2 ps (r35) | +21.4 ps (r36) | sign-off slack |
 | Hold | non-negative at SS, TT and FF | +4.2 ps at FF (r35) | +2.7 ps at FF (r36) | sign-off slack |
 | Decision loops | non-negative at SS, every coder | 16 of 16, worst +0.044 ns (r35) | 8 of 8, worst +0.040 ns (r36) | `make loops-routed` |
-| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r35); 1,800.1 MB/s at the coders on the workload; no cycle lost behind blocks of 0xFF bytes, DNA bases or letters; 99 cycles lost per lane on a block chosen against the coder's state, a listed miss (r37) | 901 MB/s, 0 cycles lost per block change (r36); no cycle lost behind blocks of 0xFF bytes, DNA bases or letters; 32 cycles lost on a block chosen against the coder's state, a listed miss (r37) | sign-off goals, `tests/coded_rate` |
+| Throughput | 1,800 MB/s (`ace2`), 900 MB/s (`ace`), one byte per cycle per lane; no block-change loss | 1,803 MB/s at the bench, 0 cycles lost per block change (r35); 1,800.1 MB/s at the coders on the workload; no cycle lost behind blocks of 0xFF bytes, DNA bases or letters (r37); 99 to 1,504 cycles lost per lane behind periodic blocks and a block chosen against the coder's state, down to 882.1 MB/s per lane, a listed miss (r38) | 901 MB/s, 0 cycles lost per block change (r36); no cycle lost behind blocks of 0xFF bytes, DNA bases or letters (r37); 32 to 735 cycles lost behind periodic blocks and a block chosen against the coder's state, down to 891.2 MB/s, a listed miss (r38) | sign-off goals, `tests/coded_rate` |
 | Size | 84,000 (`ace2`) and 50,000 (`ace`) placed cells | 87,818 at synthesis (4.5% over the estimate), 88,333 placed at sign-off, 82,263 without buffers and ties (r35) | 45,230 at synthesis, 45,902 placed at sign-off, 42,413 without buffers and ties (r36) | sign-off size |
 | Outline | 4:1 at 53% starting utilization, fixed | die 24,730 um2, 4.008:1; sized at 52.99% (r20), 57.48% today (r35) | die 12,994 um2, 4.05:1; sized at 53.14% (r18), 57.42% today (r36) | sign-off goals, floorplan check |
 | `clk` against `cfg_clk` | within 10 ps at SS, TT and FF | 2.9, 1.5 and 0.9 ps (r35) | 16.1, 12.5 and 10.4 ps, `cfg_clk` early (r36), open | routed clock report |
@@ -93,12 +111,8 @@ Closed:
 
 Open:
 
-- One byte per cycle per lane is missed on bytes chosen against the coder's state. While a level's interval
-  straddles the carry boundary its 0xFF bytes cannot leave, and such bytes can hold it there for a whole block. A
-  16,384-byte block of them followed by random blocks loses 32 cycles on `ace` (898.9 MB/s) and 99 on each lane of
-  `ace2` (896.5 MB/s) at the coders (r37), because the run leaves at the flush through the shared 64-bit output while
-  the next block's records fill the queue of six. Listed in `tb/pending` as `coded_rate`; the ACE encoder interface,
-  section Throughput, states it as a miss.
+- One byte per cycle per lane, the listed miss above (`tb/pending`, `coded_rate`). The ACE encoder interface,
+  section Throughput, gives the cases, and the specification, section Release queues, the queue they would need.
 - `ace2`'s control mutant 101 survives (r35): a packer that spends an idle drain cycle after each record without a
   run. It changes only the cycle of beats on `m_axis` (1,518 to 2,874 beats moved on four rate cases in a copy with
   the change in all packers, r34), and no bench checks the cycle of each output beat against a model.
@@ -126,7 +140,7 @@ Open:
 ## Tools
 
 The project needs the tools installed on the build machine: the `signoff` command (the project's sign-off; only
-SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys
+SIGNOFF PASS counts, and the design is signed off only when, besides, no miss stands in `tb/pending`), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys
 with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, a C compiler, GNU make and Python 3.
 
 ## Use

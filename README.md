@@ -147,7 +147,7 @@ with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, a 
 
 The test command is `make ci`, which `.ci/run` calls. It runs `ace` on CPUs 0-6 and `ace2` on CPUs 7-14 side by side:
 the bench, mutants and coverage of `ace`, the bench, coded rate, queue tests and mutant proof of `ace2`, and for each
-the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 2ca5c8e passed in 37 min 21 s with an empty HOME, beside the first hour of the layout runs r35 and r36 (later commits change only documents and run records); on commit 305f3f7, beside no other run, it took 23 min 55 s.
+the flow through global placement, early sign-off, the floorplan check and the self-tests. `.ci/run` on a clean clone of commit 5ffe84f passed in 33 min 16 s with an empty HOME, beside no other run; on commit 305f3f7 it took 23 min 55 s.
 
 | Command | What it does |
 | --- | --- |
